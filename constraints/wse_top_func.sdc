@@ -44,10 +44,11 @@ set_output_delay {*}$outside -max 400 $axi_outputs
 set_output_delay {*}$outside -min 0 $axi_outputs
 
 # Scan ports of the clk chains
-set_input_delay {*}$outside -max 400 [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6]}]
-set_input_delay {*}$outside -min 0 [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6]}]
-set_output_delay {*}$outside -max 400 [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6]}]
-set_output_delay {*}$outside -min 0 [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6]}]
+# The tester drives the scan ports only while scan_en is high, so in this mode they stay static. They keep a
+# bound of one cycle from the registers' clock, with no external delay, so that no path is left untimed.
+# The shift mode holds them to the shift budgets.
+set_input_delay {*}$outside 0 [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6]}]
+set_output_delay {*}$outside 0 [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6]}]
 
 # APB4 completer and interrupt on pclk
 set apb_inputs [get_ports {apb_psel apb_penable apb_pwrite apb_paddr* apb_pwdata* apb_pstrb* apb_pprot*}]
@@ -59,19 +60,19 @@ set_output_delay {*}$outside -max 4500 $apb_outputs
 set_output_delay {*}$outside -min 0 $apb_outputs
 
 # Scan ports of the pclk chain
-set_input_delay {*}$outside -max 4500 [get_ports {scan_in[7]}]
-set_input_delay {*}$outside -min 0 [get_ports {scan_in[7]}]
-set_output_delay {*}$outside -max 4500 [get_ports {scan_out[7]}]
-set_output_delay {*}$outside -min 0 [get_ports {scan_out[7]}]
+set_input_delay {*}$outside 0 [get_ports {scan_in[7]}]
+set_output_delay {*}$outside 0 [get_ports {scan_out[7]}]
 
 # Asynchronous resets
 # Both resets assert at any time and release through their synchronizers. Each gets a delay on its own clock
 # so that no input is left untimed, then its assertion is bounded to one cycle of that clock, with no hold
-# check against an edge that the reset never follows.
-set_input_delay {*}[at_mean_arrival clk] 0 [get_ports rst_n]
+# check against an edge that the reset never follows. The delay counts from the clock's source and not from
+# the registers' mean arrival, because an asynchronous pin has no relation to the tree, and the bound
+# ignores clock latency at both ends.
+set_input_delay -clock clk 0 [get_ports rst_n]
 set_max_delay -ignore_clock_latency -from [get_ports rst_n] 1000
 set_false_path -hold -from [get_ports rst_n]
-set_input_delay {*}[at_mean_arrival pclk] 0 [get_ports presetn]
+set_input_delay -clock pclk 0 [get_ports presetn]
 set_max_delay -ignore_clock_latency -from [get_ports presetn] 10000
 set_false_path -hold -from [get_ports presetn]
 

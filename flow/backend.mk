@@ -13,6 +13,15 @@ CTS_CLUSTER_DIAMETER = 40
 SETUP_MARGIN         = 10
 HOLD_MARGIN          = 10
 
+# Partition clock taps
+# Each partition is fed from a buffer beside its clock pin, and the top's tree waits behind a chain of
+# buffers, one step of about this many ps each, until its registers meet the partitions' registers.
+CLOCK_PORT           = clk
+PARTITION_MASTERS    = $(filter-out $(MEMORY_MASTERS),$(MACRO_MASTERS))
+PARTITION_CLOCK_PIN  = clk
+ROOT_DELAY_BUFFER    = BUFx4_ASAP7_75t_L
+ROOT_DELAY_STEP      = 40
+
 # Memory clock taps
 # Each memory is clocked this many ps ahead of the registers that drive it, which covers most of its 50 ps
 # hold time and lends the same to its read path.
@@ -42,9 +51,11 @@ EMPTY_CELLS   = $(MEMORY_MASTERS)
 
 # Clock tree, memory taps and repair at both corners
 CTS_SETTINGS = $(CTS_ROOT_BUFFER) $(CTS_BUFFERS) $(CTS_CLUSTER_SIZE) $(CTS_CLUSTER_DIAMETER) $(SETUP_MARGIN) \
-               $(HOLD_MARGIN) $(MEMORY_MASTERS) $(MEMORY_CLOCK_LEAD) $(MEMORY_TAP_BUFFER) $(MEMORY_TAP_DELAY) $(MEMORY_TAP_PS_PER_UM)
+               $(HOLD_MARGIN) $(CLOCK_PORT) $(PARTITION_MASTERS) $(PARTITION_CLOCK_PIN) $(ROOT_DELAY_BUFFER) \
+               $(ROOT_DELAY_STEP) $(MEMORY_MASTERS) $(MEMORY_CLOCK_LEAD) $(MEMORY_TAP_BUFFER) $(MEMORY_TAP_DELAY) $(MEMORY_TAP_PS_PER_UM)
 $(OUT)/.cts.sum: $(OUT)/3_place.odb FORCE
-	$(call content_sum,$(OUT)/3_place.odb flow/cts.tcl flow/read_constraints.tcl flow/report.tcl $(FUNC_SDC) \
+	$(call content_sum,$(OUT)/3_place.odb flow/cts.tcl flow/partition_taps.tcl flow/scan_order.tcl \
+	  flow/read_constraints.tcl flow/report.tcl $(FUNC_SDC) \
 	  flow/$(LEVEL).mk,$(CTS_SETTINGS) $(SLOW_LIB_FILES) $(FAST_LIB_FILES) $(DONT_USE))
 
 $(OUT)/4_cts.odb: $(OUT)/.cts.sum

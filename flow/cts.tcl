@@ -35,6 +35,17 @@ foreach inst [$block getInsts] {
 }
 puts "clock tree: [llength $memories] memories taken off the tree"
 
+# Take the partitions off the tree
+# Each is hung again after the tree on a tap of its own, ahead of the top's registers by its insertion delay.
+set partitions {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] in $::env(PARTITION_MASTERS)} {
+        set clock_pin [$inst findITerm $::env(PARTITION_CLOCK_PIN)]
+        lappend partitions [list $inst $clock_pin]
+        $clock_pin disconnect
+    }
+}
+
 # Build the tree
 estimate_parasitics -placement
 clock_tree_synthesis -root_buf $::env(CTS_ROOT_BUFFER) -buf_list $::env(CTS_BUFFERS) \
@@ -53,6 +64,11 @@ proc clock_arrival {pin} {
         return $late
     }
     error "clock tree: no arrival at $pin"
+}
+
+# Hang the partitions on their taps and delay the top's tree to meet them
+if {[llength $partitions]} {
+    source flow/partition_taps.tcl
 }
 
 # Return the registers that drive a memory's inputs, through logic, as a list of clock pins
@@ -189,6 +205,9 @@ foreach memory $memories {
         [$inst getName] [llength $registers] $register_arrival $aim $arrival [$tap getName]]
 }
 puts [join $memory_report \n]
+
+# Order the scan chains by clock leaf
+source flow/scan_order.tcl
 
 # Legalize the tree and the taps
 detailed_placement
