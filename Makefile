@@ -60,7 +60,7 @@ endef
 model: model-check
 
 .PHONY: all ci ci-flow tool-versions level synth floorplan place views picture equivalence check-floorplan \
-        check-floorplan-fails clean-level FORCE
+        check-floorplan-fails clean-level signoff FORCE
 FORCE:
 
 all:
@@ -77,7 +77,7 @@ ci:
 	$(MAKE) -j 3 --output-sync=target ci-function-wse_part ci-function-wse_top ci-flow
 
 ci-function-%:
-	signoff run signoff/$*.toml --only $(CI_FUNCTION)
+	signoff run signoff/$*.toml --only $(CI_FUNCTION) --out $(BUILD)/signoff-ci/$*
 
 ci-flow:
 	$(MAKE) LEVEL=wse_part place views
@@ -179,6 +179,29 @@ check-floorplan-fails: $(BUILD)/wse_part/1_synth.v
 	  echo "the check passed a wrong outline"; exit 1; fi
 	grep '^FAIL utilization' $(WRONG_OUTLINE)/check.log
 	@echo "the check failed the wrong outline, as it must"
+
+# Sign-off
+# Every level is built to GDS, the partition first with its final views, then each level's whole sign-off
+# run and the project's own checks on the final netlists. Every step runs even after a failure, and the
+# target fails if any did. Pass SIGNOFF_FLAGS=--record to renew runs/signoff.csv.
+SIGNOFF_LEVELS = wse_part wse_top
+SIGNOFF_FLAGS ?=
+OWN_CHECK_STAGES = RESET_STAGE=6_final SCAN_STAGE=6_final SPARE_STAGE=6_final POWER_STAGE=6_final
+
+signoff:
+	$(MAKE) LEVEL=wse_part gds final-views
+	$(MAKE) LEVEL=wse_top gds route-picture
+	$(MAKE) LEVEL=wse_part route-picture
+	@mkdir -p $(BUILD)/signoff
+	@failed=""; \
+	for level in $(SIGNOFF_LEVELS); do \
+	  echo "== signoff $$level"; \
+	  signoff run signoff/$$level.toml --out $(BUILD)/signoff/$$level $(SIGNOFF_FLAGS) \
+	    | tee $(BUILD)/signoff/$$level.log || failed="$$failed, signoff $$level"; \
+	done; \
+	$(MAKE) --no-print-directory own-checks $(OWN_CHECK_STAGES) || failed="$$failed, own checks"; \
+	if [ -n "$$failed" ]; then echo "FAIL signoff: $${failed#, }"; exit 1; fi; \
+	echo "PASS signoff: every level and every own check"
 
 clean-level:
 	rm -rf $(OUT)
