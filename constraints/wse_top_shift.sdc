@@ -34,7 +34,7 @@ source /opt/signoff/sdc.tcl
 # Ports on clk
 # The tester drives and samples every port at 40% of the shift cycle.
 set clk_inputs [get_ports {axi_arready axi_rid* axi_rdata* axi_rresp* axi_rlast axi_rvalid
-                           axi_awready axi_wready axi_bid* axi_bresp* axi_bvalid rst_n
+                           axi_awready axi_wready axi_bid* axi_bresp* axi_bvalid
                            scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6]}]
 set clk_outputs [get_ports {axi_arid* axi_araddr* axi_arlen* axi_arsize* axi_arburst* axi_arvalid axi_rready
                             axi_awid* axi_awaddr* axi_awlen* axi_awsize* axi_awburst* axi_awvalid
@@ -47,7 +47,7 @@ set_output_delay {*}$outside -max 4000 $clk_outputs
 set_output_delay {*}$outside -min 0 $clk_outputs
 
 # Ports on pclk
-set pclk_inputs [get_ports {apb_psel apb_penable apb_pwrite apb_paddr* apb_pwdata* apb_pstrb* apb_pprot* presetn
+set pclk_inputs [get_ports {apb_psel apb_penable apb_pwrite apb_paddr* apb_pwdata* apb_pstrb* apb_pprot*
                             scan_in[7]}]
 set pclk_outputs [get_ports {apb_prdata* apb_pready apb_pslverr irq scan_out[7]}]
 set outside [at_mean_arrival pclk]
@@ -55,6 +55,17 @@ set_input_delay {*}$outside -max 4000 $pclk_inputs
 set_input_delay {*}$outside -min 0 $pclk_inputs
 set_output_delay {*}$outside -max 4000 $pclk_outputs
 set_output_delay {*}$outside -min 0 $pclk_outputs
+
+# Asynchronous resets
+# The tester holds both resets high while it shifts, and test_mode holds the synchronized resets released.
+# Each pin is bounded as in functional mode, from the clock's source, with no hold or removal check against
+# an edge that it never follows.
+set_input_delay -clock clk 0 [get_ports rst_n]
+set_max_delay -ignore_clock_latency -from [get_ports rst_n] 10000
+set_false_path -hold -from [get_ports rst_n]
+set_input_delay -clock pclk 0 [get_ports presetn]
+set_max_delay -ignore_clock_latency -from [get_ports presetn] 10000
+set_false_path -hold -from [get_ports presetn]
 
 # Crossings between clk and pclk
 # Chains never cross, and the functional crossings capture nothing while scan_en is high. Bound them as in

@@ -489,10 +489,21 @@ insertion delay of about 327 ps at SS, 29 ps of skew, and bank leads of 44
 to 51 ps.
 
 At the top, ``clk`` enters at the south edge and runs up the column. The
-tree balances the four partition clock pins, allowing for each partition's
-insertion delay from its timing view, against the top's own registers,
-with the SRAMs on taps ahead of their input registers. ``pclk`` enters at
-the north edge and stays in the APB region.
+tree is built for the top's own registers alone. Each partition is fed
+from a buffer beside its clock pin, straight from a root buffer at the
+clock port, and a chain of buffers at the root of the top's tree, common
+to all its registers, delays them until their mean arrival meets the
+partitions' registers (the pin's arrival plus the insertion delay of the
+partition's timing view). Because the chain is common, it adds no derate
+to paths between the top's registers. The SRAMs are on taps ahead of
+their input registers. ``pclk`` enters at the north edge and stays in the
+APB region.
+
+After the tree, each scan chain keeps its elements and its last element,
+and the rest are linked again leaf net by leaf net, nearest first. Two
+neighbours on different branches of the tree meet both branches' derates
+in their hold check, so this ordering saves most of the hold buffers that
+scan paths would otherwise need.
 
 Clocks, resets and modes
 ------------------------

@@ -34,6 +34,8 @@ MEMORY_TAP_PS_PER_UM = 0.1
 
 # Routing
 ROUTE_LAYER_ADJUSTMENT ?= 0.1
+SLEW_MARGIN            = 15
+CAP_MARGIN             = 15
 PORT_BUFFER            = BUFx2_ASAP7_75t_R
 ANTENNA_MARGIN         = 10
 FILL_CELLS             = $(foreach vt,R L,$(foreach cell,FILLERxp5 FILLER DECAPx1 DECAPx2 DECAPx4 DECAPx6 DECAPx10,\
@@ -66,7 +68,7 @@ $(OUT)/4_cts.odb: $(OUT)/.cts.sum
 cts: $(OUT)/4_cts.odb
 
 # Global route, timing repair on it, antennas and detailed route
-ROUTE_SETTINGS = $(ROUTE_LAYER_ADJUSTMENT) $(PORT_BUFFER) $(ANTENNA_MARGIN) $(SETUP_MARGIN) $(HOLD_MARGIN) $(DONT_USE)
+ROUTE_SETTINGS = $(ROUTE_LAYER_ADJUSTMENT) $(SLEW_MARGIN) $(CAP_MARGIN) $(PORT_BUFFER) $(ANTENNA_MARGIN) $(SETUP_MARGIN) $(HOLD_MARGIN) $(DONT_USE)
 $(OUT)/.route.sum: $(OUT)/4_cts.odb FORCE
 	$(call content_sum,$(OUT)/4_cts.odb flow/route.tcl flow/read_constraints.tcl $(FUNC_SDC) flow/$(LEVEL).mk,\
 	  $(ROUTE_SETTINGS))

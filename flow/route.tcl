@@ -41,8 +41,9 @@ set overflow [route_globally $reports/5_first_congestion.rpt]
 puts "routing: $overflow tracks of overflow on the first global route"
 
 # Repair timing on the global routes
+# Slew and capacitance get a margin here, because detailed routes come out longer than global ones.
 estimate_parasitics -global_routing
-repair_design
+repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
 
@@ -59,7 +60,8 @@ foreach bterm [$block getBTerms] {
     foreach iterm [$net getITerms] {
         set inst [$iterm getInst]
         set facing [expr {[$bterm getIoType] eq "INPUT" ? [$iterm isInputSignal] : [$iterm isOutputSignal]}]
-        if {$facing && ![regexp {^(BUF|INV)} [[$inst getMaster] getName]] && [$inst findITerm CLK] eq "NULL"} {
+        set clock_pin [expr {[[$iterm getMTerm] getName] eq "CLK" || [[$iterm getMTerm] getSigType] eq "CLOCK"}]
+        if {$facing && ![regexp {^(BUF|INV)} [[$inst getMaster] getName]] && !$clock_pin} {
             set bare 1
         }
     }
