@@ -87,3 +87,12 @@ name = "*"
 modes = ["shift"]
 input_ns = [0.0, 4.0]
 output_ns = [0.0, 4.0]
+
+# Functional-mode scan ports
+# The tester drives the scan ports only in shift mode, so in functional mode they are static and are
+# bounded by one cycle from the registers' clock with no external delay.
+[[timing.port]]
+name = "scan_*"
+modes = ["func"]
+input_ns = [0.0, 0.0]
+output_ns = [0.0, 0.0]
