@@ -290,14 +290,19 @@ module wse_ctrl (
             job_starve_cycles <= 32'd0;
         end else begin
             job_start  <= job_launch;
-            job_launch <= accept && !empty_job;
+            job_launch <= 1'b0;
             if (!start_request_sync) begin
                 start_acknowledge <= 1'b0;
             end
+            // Launch inside the accept branch, like job_active
+            // The request can still be unknown when the pclk side's reset acts
+            // after this one. The acknowledge copied it in reset, so accept is
+            // 0 for either value and the partitions' start must stay 0 as well.
             if (accept) begin
                 start_acknowledge <= 1'b1;
                 job_tag           <= host_tag;
                 job_active        <= !empty_job;
+                job_launch        <= !empty_job;
                 job_finished      <= empty_job;
                 job_rd_error      <= 1'b0;
                 job_fmt_error     <= 1'b0;

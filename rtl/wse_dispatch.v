@@ -3,6 +3,7 @@
 module wse_dispatch (
     input  wire            clk,
     input  wire            rst_n,
+    input  wire            check_enable,
     input  wire            scan_en,
 
     // job settings
@@ -154,6 +155,7 @@ module wse_dispatch (
     ) u_rd_mgr (
         .clk           (clk),
         .rst_n         (rst_n),
+        .check_enable  (check_enable),
         .scan_en       (scan_en),
         .start         (walk_start),
         .tiles_x       (job_tiles_x),
@@ -214,6 +216,7 @@ module wse_dispatch (
     ) u_rtn_buf (
         .clk         (clk),
         .rst_n       (rst_n),
+        .check_enable (check_enable),
         .scan_en     (scan_en),
         .write_valid (write_valid),
         .write_ring  (write_ring),
@@ -264,6 +267,7 @@ module wse_dispatch (
             ) u_unpack (
                 .clk         (clk),
                 .rst_n       (rst_n),
+                .check_enable (check_enable),
                 .scan_en     (scan_en),
                 .start       (walk_start),
                 .tiles_x     (job_tiles_x),

@@ -2,6 +2,7 @@
 module wse_pack (
     input  wire          clk,
     input  wire          rst_n,
+    input  wire          check_enable,
     input  wire          scan_en,
 
     // job settings
@@ -71,6 +72,7 @@ module wse_pack (
             wse_pack_queue u_queue (
                 .clk        (clk),
                 .rst_n      (rst_n),
+                .check_enable (check_enable),
                 .scan_en    (scan_en),
                 .job_start  (begin_job),
                 .out_valid  (out_valid[p]),
@@ -730,10 +732,10 @@ module wse_pack (
 
     // Safety checks
     always @(posedge clk) begin
-        if (rst_n && rated) begin
+        if (check_enable && rated) begin
             assert (width <= 5'd16);
         end
-        if (rst_n && shift_valid && !shift_flush) begin
+        if (check_enable && shift_valid && !shift_flush) begin
             assert (shift_end <= 10'd519);
         end
     end

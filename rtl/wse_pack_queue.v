@@ -2,6 +2,7 @@
 module wse_pack_queue (
     input  wire         clk,
     input  wire         rst_n,
+    input  wire         check_enable,
     input  wire         scan_en,
     input  wire         job_start,
 
@@ -108,11 +109,11 @@ module wse_pack_queue (
     end
 
     always @(posedge clk) begin
-        if (rst_n && in_valid) begin
+        if (check_enable && in_valid) begin
             assert (in_bidx == expected_bidx);
             assert (count != DEPTH || pop);
         end
-        if (rst_n && pop) begin
+        if (check_enable && pop) begin
             assert (!empty);
         end
     end

@@ -8,6 +8,7 @@ module wse_rd_fifo #(
 ) (
     input  wire             clk,
     input  wire             rst_n,
+    input  wire             check_enable,
     input  wire             scan_en,
     input  wire             push,
     input  wire [WIDTH-1:0] push_data,
@@ -78,7 +79,7 @@ module wse_rd_fifo #(
 
     // checks
     always @(posedge clk) begin
-        if (rst_n) begin
+        if (check_enable) begin
             assert (!(push && full && !pop));
             assert (!(pop && empty));
         end

@@ -10,6 +10,7 @@ module wse_rd_mgr #(
 ) (
     input  wire          clk,
     input  wire          rst_n,
+    input  wire          check_enable,
     input  wire          scan_en,
     input  wire          start,
     input  wire [7:0]    tiles_x,
@@ -91,6 +92,7 @@ module wse_rd_mgr #(
     ) u_cur (
         .clk            (clk),
         .rst_n          (rst_n),
+        .check_enable   (check_enable),
         .scan_en        (scan_en),
         .start          (start),
         .tiles_x        (tiles_x),
@@ -132,6 +134,7 @@ module wse_rd_mgr #(
     ) u_prev (
         .clk            (clk),
         .rst_n          (rst_n),
+        .check_enable   (check_enable),
         .scan_en        (scan_en),
         .start          (start),
         .tiles_x        (tiles_x),
@@ -173,6 +176,7 @@ module wse_rd_mgr #(
     ) u_vel (
         .clk            (clk),
         .rst_n          (rst_n),
+        .check_enable   (check_enable),
         .scan_en        (scan_en),
         .start          (start),
         .tiles_x        (tiles_x),
@@ -323,6 +327,7 @@ module wse_rd_mgr #(
             ) u_burst_queue (
                 .clk       (clk),
                 .rst_n     (rst_n),
+                .check_enable (check_enable),
                 .scan_en   (scan_en),
                 .push      (push_valid && (req_id[pick] == g)),
                 .push_data (stored_push),

@@ -7,6 +7,7 @@ module wse_rd_stream #(
 ) (
     input  wire         clk,
     input  wire         rst_n,
+    input  wire         check_enable,
     input  wire         scan_en,
     input  wire         start,
     input  wire [7:0]   tiles_x,
@@ -268,8 +269,19 @@ module wse_rd_stream #(
         if (burst_load) begin
             burst_addr  <= {data_slot, run_beat, 5'd0};
             burst_len   <= burst_beats[3:0] - 4'd1;
-            burst_side  <= run_side;
             burst_entry <= data_alloc;
+        end
+    end
+
+    // Reset the side flag, which picks the read ID
+    // The manager's ID table follows it, so an unknown flag would leave the
+    // first table read's ID and every ID queue unknown in a four-state
+    // simulation until the first data burst.
+    always @(posedge clk) begin
+        if (!rst_n) begin
+            burst_side <= 1'b0;
+        end else if (burst_load) begin
+            burst_side <= run_side;
         end
     end
 
@@ -348,7 +360,7 @@ module wse_rd_stream #(
 
     // checks
     always @(posedge clk) begin
-        if (rst_n) begin
+        if (check_enable) begin
             assert (!(result_valid && (pend_fill == PEND_DEPTH)));
             assert (!(consume_data && (data_free == DATA_SIZE[8:0])));
         end

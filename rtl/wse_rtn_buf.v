@@ -13,6 +13,7 @@ module wse_rtn_buf #(
 ) (
     input  wire          clk,
     input  wire          rst_n,
+    input  wire          check_enable,
     input  wire          scan_en,
 
     // beats from the read channel
@@ -386,7 +387,7 @@ module wse_rtn_buf #(
 
     // checks
     always @(posedge clk) begin
-        if (rst_n) begin
+        if (check_enable) begin
             assert (!(cur_written && cur_filled[cur_write]));
         end
     end

@@ -82,6 +82,12 @@ module wse_top (
     // Chains are stitched in the layout.
     assign scan_out = 8'd0;
 
+    // Enable the assertions only once reset has acted
+    // The synchronizer's second stage powers up at any value and the
+    // registers behind it take the reset at the next edges, so the pin holds
+    // the checks off until then. Synthesis drops this gate with the checks.
+    wire check_enable = rst_n & rst_n_sync;
+
     // AXI handshakes
     // The pin and the synchronized reset both gate every valid and ready, so
     // they fall as soon as rst_n falls and rise only once the registers
@@ -316,6 +322,7 @@ module wse_top (
     wse_dispatch u_dispatch (
         .clk             (rd_clk),
         .rst_n           (rst_n_sync),
+        .check_enable    (check_enable),
         .scan_en         (scan_en),
         .job_start       (job_start),
         .job_cur_base    (job_cur_base),
@@ -393,6 +400,7 @@ module wse_top (
     wse_pack u_pack (
         .clk             (wr_clk),
         .rst_n           (rst_n_sync),
+        .check_enable    (check_enable),
         .scan_en         (scan_en),
         .job_start       (job_start),
         .job_out_base    (job_out_base),
@@ -429,6 +437,7 @@ module wse_top (
     wse_wcb u_wcb (
         .clk            (wr_clk),
         .rst_n          (rst_n_sync),
+        .check_enable   (check_enable),
         .scan_en        (scan_en),
         .beat_valid     (beat_valid),
         .beat_table     (beat_table),
@@ -450,6 +459,7 @@ module wse_top (
     wse_wr_mgr u_wr_mgr (
         .clk             (wr_clk),
         .rst_n           (rst_n_sync),
+        .check_enable    (check_enable),
         .scan_en         (scan_en),
         .job_start       (job_start),
         .rec_open        (rec_open),

@@ -10,6 +10,7 @@ module wse_unpack #(
 ) (
     input  wire          clk,
     input  wire          rst_n,
+    input  wire          check_enable,
     input  wire          scan_en,
     input  wire          start,
     input  wire [7:0]    tiles_x,
@@ -112,6 +113,7 @@ module wse_unpack #(
     ) u_desc (
         .clk       (clk),
         .rst_n     (rst_n),
+        .check_enable (check_enable),
         .scan_en   (scan_en),
         .push      (desc_valid),
         .push_data (desc_entry),
@@ -551,7 +553,7 @@ module wse_unpack #(
 
     // checks
     always @(posedge clk) begin
-        if (rst_n) begin
+        if (check_enable) begin
             assert (!(arrive && (kept == 3'd4)));
             assert (!(arrive && (resp_bank != window_tail[0])));
             assert (!(fire && !zero_mode && (width > 5'd16)));

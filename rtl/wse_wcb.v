@@ -2,6 +2,7 @@
 module wse_wcb (
     input  wire           clk,
     input  wire           rst_n,
+    input  wire           check_enable,
     input  wire           scan_en,
 
     // beats from the packer, up to two a cycle, and record width tables
@@ -203,7 +204,7 @@ module wse_wcb (
 
     // Overrun checks
     always @(posedge clk) begin
-        if (rst_n) begin
+        if (check_enable) begin
             assert (({2'd0, queue_count} + {1'b0, push_count}) <= 5'd4 + {4'd0, queue_pop});
             for (r = 0; r < 4; r = r + 1) begin
                 assert (!((beat_region == r[1:0]) && (data_valid != 2'b00)) ||

@@ -2,6 +2,7 @@
 module wse_wr_mgr (
     input  wire          clk,
     input  wire          rst_n,
+    input  wire          check_enable,
     input  wire          scan_en,
     input  wire          job_start,
 
@@ -538,7 +539,7 @@ module wse_wr_mgr (
 
     // Protocol checks
     always @(posedge clk) begin
-        if (rst_n) begin
+        if (check_enable) begin
             if (rec_open) begin
                 assert (!slot_valid[{rec_open_part, rec_open_slot}]);
             end
