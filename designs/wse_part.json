@@ -34,6 +34,7 @@
   "bench": {
     "top": "wse_tb",
     "files": [
+      "rtl/wse_axi_slice.v",
       "rtl/wse_ctrl.v",
       "rtl/wse_ctrl_status.v",
       "rtl/wse_dispatch.v",

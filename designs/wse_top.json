@@ -2,6 +2,7 @@
   "top": "wse_top",
   "files": [
     "rtl/wse_align.v",
+    "rtl/wse_axi_slice.v",
     "rtl/wse_brick.v",
     "rtl/wse_brick_chain.v",
     "rtl/wse_clock_gate.v",

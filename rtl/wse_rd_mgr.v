@@ -22,12 +22,12 @@ module wse_rd_mgr #(
     input  wire [31:11]  vel_base,
 
     // AXI read address
-    output reg  [3:0]    axi_arid,
-    output reg  [31:0]   axi_araddr,
-    output reg  [7:0]    axi_arlen,
+    output wire [3:0]    axi_arid,
+    output wire [31:0]   axi_araddr,
+    output wire [7:0]    axi_arlen,
     output wire [2:0]    axi_arsize,
     output wire [1:0]    axi_arburst,
-    output reg           axi_arvalid,
+    output wire          axi_arvalid,
     input  wire          axi_arready,
 
     // AXI read data
@@ -241,7 +241,7 @@ module wse_rd_mgr #(
     reg  [2:0] turn;
     reg  [2:0] pick;
     reg        picked;
-    wire       ar_load = !axi_arvalid || axi_arready;
+    wire       ar_room;
     integer    r;
 
     // take the lowest request at or after the turn, else the lowest one
@@ -261,32 +261,54 @@ module wse_rd_mgr #(
         end
     end
 
-    assign grant = (ar_load && picked) ? (6'd1 << pick) : 6'd0;
+    assign grant = (ar_room && picked) ? (6'd1 << pick) : 6'd0;
 
     always @(posedge clk) begin
         if (!rst_n) begin
-            axi_arvalid <= 1'b0;
-            turn        <= 3'd0;
-        end else if (ar_load) begin
-            axi_arvalid <= picked;
-            if (picked) begin
-                turn <= (pick == 3'd5) ? 3'd0 : pick + 3'd1;
-            end
+            turn <= 3'd0;
+        end else if (ar_room && picked) begin
+            turn <= (pick == 3'd5) ? 3'd0 : pick + 3'd1;
         end
     end
 
+    // Address slice towards the port
+    // Only the bits that vary travel through it: IDs are 0 to 3, bursts
+    // start on a beat and are at most 16 beats long.
+    wire [1:0]  ar_id;
+    wire [31:5] ar_addr;
+    wire [3:0]  ar_len;
+    wire [1:0]  req_id_low   = req_id[pick][1:0];
+    wire [31:0] req_addr_now = req_addr[pick];
+
+    wse_axi_slice #(
+        .WIDTH (33)
+    ) u_ar_slice (
+        .clk       (clk),
+        .rst_n     (rst_n),
+        .in_valid  (picked),
+        .in_ready  (ar_room),
+        .in_data   ({req_id_low, req_addr_now[31:5], req_len[pick]}),
+        .out_valid (axi_arvalid),
+        .out_ready (axi_arready),
+        .out_data  ({ar_id, ar_addr, ar_len})
+    );
+
+    assign axi_arid   = {2'd0, ar_id};
+    assign axi_araddr = {ar_addr, 5'd0};
+    assign axi_arlen  = {4'd0, ar_len};
+
+    // Check the bits left out of the slice
     always @(posedge clk) begin
-        if (ar_load && picked) begin
-            axi_arid    <= req_id[pick];
-            axi_araddr  <= req_addr[pick];
-            axi_arlen   <= {4'd0, req_len[pick]};
+        if (check_enable && picked) begin
+            assert (req_id[pick][3:2] == 2'd0);
+            assert (req_addr_now[4:0] == 5'd0);
         end
     end
 
     // outstanding bursts per read ID, in issue order
     // Each queue keeps only what varies for its ID: whether the burst reads
     // a table, which picks the ring, and the side-run kind for ID 0 alone.
-    wire        push_valid = ar_load && picked;
+    wire        push_valid = ar_room && picked;
     wire        push_table = req_ring[pick] >= 3'd3;
     wire [7:0]  push_entry = req_entry[pick];
     wire [3:0]  push_len   = req_len[pick];
@@ -471,6 +493,8 @@ module wse_rd_mgr #(
     assign read_error   = write_valid && write_error;
     assign format_error = snoop_valid && snoop_format;
 
+    // The slice's skid entry fills only behind a valid output, so arvalid
+    // covers both of its entries.
     assign busy = (|stream_busy) || axi_arvalid || !(&id_empty) || (|burst_on) || beat_valid;
 
     // rlast is implied by the burst length kept per ID

@@ -31,11 +31,11 @@ module wse_wr_mgr (
 
     // AXI4 write channels
     output wire [3:0]    axi_awid,
-    output reg  [31:0]   axi_awaddr,
-    output reg  [7:0]    axi_awlen,
+    output wire [31:0]   axi_awaddr,
+    output wire [7:0]    axi_awlen,
     output wire [2:0]    axi_awsize,
     output wire [1:0]    axi_awburst,
-    output reg           axi_awvalid,
+    output wire          axi_awvalid,
     input  wire          axi_awready,
     output wire [255:0]  axi_wdata,
     output wire [31:0]   axi_wstrb,
@@ -194,8 +194,8 @@ module wse_wr_mgr (
     reg  [2:0] tag_read;
     reg  [3:0] tag_count;
 
-    wire aw_free = !axi_awvalid || axi_awready;
-    wire issue   = pick_valid && aw_free && (tag_count != 4'd8) && (burst_count != 3'd4);
+    wire aw_room;
+    wire issue = pick_valid && aw_room && (tag_count != 4'd8) && (burst_count != 3'd4);
 
     always @(posedge clk) begin
         if (!rst_n) begin
@@ -231,28 +231,39 @@ module wse_wr_mgr (
         end
     end
 
-    // Address channel
+    // Start the next choice after the issued partition
     always @(posedge clk) begin
         if (!rst_n) begin
-            axi_awvalid <= 1'b0;
-            turn        <= 2'd0;
+            turn <= 2'd0;
         end else if (issue) begin
-            axi_awvalid <= 1'b1;
-            turn        <= pick_part + 2'd1;
-        end else if (axi_awready) begin
-            axi_awvalid <= 1'b0;
+            turn <= pick_part + 2'd1;
         end
     end
 
-    always @(posedge clk) begin
-        if (!rst_n) begin
-            axi_awaddr <= 32'd0;
-            axi_awlen  <= 8'd0;
-        end else if (issue) begin
-            axi_awaddr <= {slot_addr[pick_index], pick_beat, 5'd0};
-            axi_awlen  <= {5'd0, pick_length - 3'd1};
-        end
-    end
+    // Address channel
+    // Each burst goes through a register slice, so awready reaches only the
+    // slice and the issue logic sees a registered room flag. A burst's W
+    // beats can then reach the port while its address still waits in the
+    // skid entry, which AXI4 allows.
+    wire [31:5] aw_addr;
+    wire [1:0]  aw_len;
+    wire [1:0]  pick_awlen = pick_length[1:0] - 2'd1;
+
+    wse_axi_slice #(
+        .WIDTH (29)
+    ) u_aw_slice (
+        .clk       (clk),
+        .rst_n     (rst_n),
+        .in_valid  (issue),
+        .in_ready  (aw_room),
+        .in_data   ({slot_addr[pick_index], pick_beat, pick_awlen}),
+        .out_valid (axi_awvalid),
+        .out_ready (axi_awready),
+        .out_data  ({aw_addr, aw_len})
+    );
+
+    assign axi_awaddr = {aw_addr, 5'd0};
+    assign axi_awlen  = {6'd0, aw_len};
 
     always @(posedge clk) begin
         if (issue) begin
@@ -321,8 +332,9 @@ module wse_wr_mgr (
     reg  [1:0]   held_write;
     reg  [1:0]   held_read;
     wire         out_free = !axi_wvalid || axi_wready;
-    wire         take_held = out_free && (held != 2'd0);
-    wire         take_in   = out_free && (held == 2'd0) && in_valid;
+    wire         from_held = (held != 2'd0);
+    wire         take_held = out_free && from_held;
+    wire         take_in   = out_free && !from_held && in_valid;
     wire         keep_in   = in_valid && !take_in;
     wire [1:0]   held_write_next = (held_write == 2'd2) ? 2'd0 : held_write + 2'd1;
     wire [1:0]   held_read_next  = (held_read == 2'd2) ? 2'd0 : held_read + 2'd1;
@@ -336,8 +348,8 @@ module wse_wr_mgr (
             held_read  <= 2'd0;
         end else begin
             if (out_free) begin
-                axi_wvalid <= take_held || take_in;
-                axi_wlast  <= take_held ? held_last[held_read] : in_last;
+                axi_wvalid <= from_held || in_valid;
+                axi_wlast  <= from_held ? held_last[held_read] : in_last;
             end
             if (take_held) begin
                 held_read <= held_read_next;
@@ -352,6 +364,9 @@ module wse_wr_mgr (
     // Load the data registers through clock gates
     // The W data register holds the complement, because the library's
     // flops have an inverted output only, so it drives the port directly.
+    // Its select and the held beats' gates use no wready: the register
+    // loads only when the port is free, and every arriving beat is written
+    // into the next free held entry, which counts only if the port stalls.
     reg  [255:0] wdata_inverted;
     wire         wdata_clk;
 
@@ -365,11 +380,11 @@ module wse_wr_mgr (
     );
 
     always @(posedge wdata_clk) begin
-        wdata_inverted <= ~(take_held ? held_data[held_read] : in_data);
+        wdata_inverted <= ~(from_held ? held_data[held_read] : in_data);
     end
 
     always @(posedge clk) begin
-        if (keep_in) begin
+        if (in_valid) begin
             held_last[held_write] <= in_last;
         end
     end
@@ -382,7 +397,7 @@ module wse_wr_mgr (
 
             wse_clock_gate u_gate (
                 .clk         (clk),
-                .enable      (keep_in && (held_write == beat)),
+                .enable      (in_valid && (held_write == beat)),
                 .test_enable (scan_en),
                 .gated_clk   (held_clk)
             );
@@ -396,7 +411,23 @@ module wse_wr_mgr (
     endgenerate
 
     // Response channel
-    wire       response = axi_bvalid && axi_bready;
+    // Take each response into a register before any logic. bready stays
+    // high, so the register never has to hold one back.
+    reg        response;
+    reg  [1:0] response_code;
+
+    always @(posedge clk) begin
+        if (!rst_n) begin
+            response <= 1'b0;
+        end else begin
+            response <= axi_bvalid && axi_bready;
+        end
+    end
+
+    always @(posedge clk) begin
+        response_code <= axi_bresp;
+    end
+
     wire [3:0] tag      = tag_fifo[tag_read];
     wire [2:0] tag_index = tag[3:1];
     wire       tag_table = tag[0];
@@ -529,7 +560,7 @@ module wse_wr_mgr (
                 job_running <= 1'b0;
                 wr_done     <= 1'b1;
             end
-            if (response && (axi_bresp != 2'b00)) begin
+            if (response && (response_code != 2'b00)) begin
                 wr_error <= 1'b1;
             end
         end
@@ -550,8 +581,11 @@ module wse_wr_mgr (
             if (read_valid) begin
                 assert (flight_valid[2]);
             end
-            if (keep_in) begin
+            if (in_valid) begin
                 assert (held != 2'd3);
+            end
+            if (issue) begin
+                assert ((pick_length != 3'd0) && (pick_length <= 3'd4));
             end
         end
     end
