@@ -16,6 +16,14 @@ AXI4 manager
 (``axi_arsize`` and ``axi_awsize`` are 5). The manager issues ``axi_arlen``
 and ``axi_awlen`` of at most 63 and never crosses a 2 KiB slot.
 
+Each address channel leaves through a register slice that holds at most
+two requests, one on the port and one waiting, in issue order. The address
+and length outputs can change while their valid is low and are not reset.
+A burst's W beats can reach the port before its own AW handshake, at most
+one burst ahead, so the subordinate must accept write data ahead of its
+address, as AXI4 allows. Write responses take effect one cycle after their
+handshake, and ``axi_bready`` stays high once the port has left reset.
+
 =================== ===== ====== =========================================
 port                width dir    use
 =================== ===== ====== =========================================

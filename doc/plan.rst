@@ -524,7 +524,11 @@ pin rises. Registers behind it use a synchronous reset, because ASAP7's scan
 flops have none, so the synchronizer's second stage changes only on clock
 edges. The AXI port shares ``rst_n``. The pin also gates the AXI valid and
 ready outputs, ``apb_pready`` and ``irq`` directly, so that they fall as
-soon as it falls.
+soon as it falls. The synchronizer's second stage has no reset and powers
+up at any value, so the RTL's assertions run only while the pin and the
+synchronized reset are both high. A job is launched only from the branch
+that accepts a start, so that an unknown start request during the
+``pclk`` side's reset never reaches the partitions.
 
 Modes are ``func`` and ``shift``. In ``shift``, ``scan_en`` and
 ``test_mode`` are 1, both clocks run at 100 MHz, and every clock gate is
