@@ -28,3 +28,6 @@ date,level,stage,setup_wns_ps,setup_tns_ps,hold_wns_ps,overflow,drc,cell_area_um
 2026-12-21,wse_part,4_cts,2.6,0.0,10.0,0,not routed,14207.7,2026-12-21-wse_part-cts.rst
 2026-12-21,wse_part,5_route,14.8,0.0,9.3,0,0,,2026-12-21-wse_part-route.rst
 2026-12-21,wse_part,6_final,24.3,0.0,10.3,0,0,14429.0,2026-12-21-wse_part-route.rst
+2026-12-21,wse_top,4_cts,-42.0,-641.4,10.0,0,not routed,16462.2,2026-12-21-wse_top-clock-taps.rst
+2026-12-21,wse_top,5_route,12.1,0.0,7.6,0,0,,2026-12-21-wse_top-clock-taps.rst
+2026-12-21,wse_top,6_final,9.5,0.0,8.4,0,0,17196.3,2026-12-21-wse_top-clock-taps.rst
