@@ -50,5 +50,11 @@ SPARE_HOTSPOT_SETS = 4
 # Placement
 PLACE_DENSITY     = 0.60
 
+# Routing
+# The column between the partitions is 91% full, and with 10% of each layer held back the global route
+# ends with one to three tracks of overflow there, after the slew repair's buffers. With none held back
+# it ends with none, and detailed routing then converges with no violation.
+ROUTE_LAYER_ADJUSTMENT = 0
+
 # Pictures
 PICTURE_WIDTH     = 2400

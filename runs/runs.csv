@@ -31,3 +31,10 @@ date,level,stage,setup_wns_ps,setup_tns_ps,hold_wns_ps,overflow,drc,cell_area_um
 2026-12-21,wse_top,4_cts,-42.0,-641.4,10.0,0,not routed,16462.2,2026-12-21-wse_top-clock-taps.rst
 2026-12-21,wse_top,5_route,12.1,0.0,7.6,0,0,,2026-12-21-wse_top-clock-taps.rst
 2026-12-21,wse_top,6_final,9.5,0.0,8.4,0,0,17196.3,2026-12-21-wse_top-clock-taps.rst
+2026-12-21,wse_part,4_cts,2.6,0.0,10.0,0,not routed,14162.9,2026-12-21-signoff-pass-2.rst
+2026-12-21,wse_part,5_route,13.7,0.0,10.7,0,0,,2026-12-21-signoff-pass-2.rst
+2026-12-21,wse_part,6_final,26.5,0.0,10.7,0,0,14323.1,2026-12-21-signoff-pass-2.rst
+2026-12-21,wse_top,3_place,65.7,0.0,-5.5,0,not routed,16150.8,2026-12-21-signoff-pass-2.rst
+2026-12-21,wse_top,4_cts,30.5,0.0,10.0,0,not routed,16509.8,2026-12-21-signoff-pass-2.rst
+2026-12-21,wse_top,5_route,16.0,0.0,9.1,0,0,,2026-12-21-signoff-pass-2.rst
+2026-12-21,wse_top,6_final,67.8,0.0,8.8,0,0,17341.8,2026-12-21-signoff-pass-2.rst
