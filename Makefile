@@ -210,3 +210,4 @@ tool-versions:
 	@$(TOOL_VERSIONS)
 include flow/backend.mk
 include checks/checks.mk
+include flow/reports.mk
