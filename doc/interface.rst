@@ -13,8 +13,9 @@ AXI4 manager
 
 256-bit data, 32-bit address, 4-bit ID, on ``clk`` and reset by
 ``rst_n`` (ARESETn is shared). Bursts are INCR of 32-byte beats
-(``axi_arsize`` and ``axi_awsize`` are 5). The manager issues ``axi_arlen``
-and ``axi_awlen`` of at most 63 and never crosses a 2 KiB slot.
+(``axi_arsize`` and ``axi_awsize`` are 5). Read bursts are at most 16
+beats (``axi_arlen`` at most 15) and write bursts at most 4 (``axi_awlen``
+at most 3), and no burst crosses a 2 KiB slot.
 
 Each address channel leaves through a register slice that holds at most
 two requests, one on the port and one waiting, in issue order. The address
@@ -37,8 +38,9 @@ port                width dir    use
 ``axi_arready``     1     in
 ``axi_rid``         4     in
 ``axi_rdata``       256   in
-``axi_rresp``       2     in     SLVERR and DECERR are read errors
-``axi_rlast``       1     in
+``axi_rresp``       2     in     SLVERR and DECERR are read errors, so
+                                 bit 1 alone is read
+``axi_rlast``       1     in     not read; each stream counts its beats
 ``axi_rvalid``      1     in
 ``axi_rready``      1     out
 ``axi_awid``        4     out    always 0
@@ -53,7 +55,7 @@ port                width dir    use
 ``axi_wlast``       1     out
 ``axi_wvalid``      1     out
 ``axi_wready``      1     in
-``axi_bid``         4     in
+``axi_bid``         4     in     not read; every write uses ID 0
 ``axi_bresp``       2     in     anything but OKAY is a write error
 ``axi_bvalid``      1     in
 ``axi_bready``      1     out

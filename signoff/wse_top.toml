@@ -96,3 +96,18 @@ name = "scan_*"
 modes = ["func"]
 input_ns = [0.0, 0.0]
 output_ns = [0.0, 0.0]
+
+# Fixed AXI fields
+[[allow]]
+what = "constant_output"
+names = ["axi_arid[2]", "axi_arid[3]", "axi_araddr[0]", "axi_araddr[1]", "axi_araddr[2]", "axi_araddr[3]", "axi_araddr[4]",
+         "axi_arlen[4]", "axi_arlen[5]", "axi_arlen[6]", "axi_arlen[7]", "axi_arsize", "axi_arburst",
+         "axi_awid", "axi_awaddr[0]", "axi_awaddr[1]", "axi_awaddr[2]", "axi_awaddr[3]", "axi_awaddr[4]",
+         "axi_awlen[2]", "axi_awlen[3]", "axi_awlen[4]", "axi_awlen[5]", "axi_awlen[6]", "axi_awlen[7]",
+         "axi_awsize", "axi_awburst", "axi_wstrb"]
+reason = "bursts are INCR of whole 32-byte beats with full strobes, read IDs run 0 to 3, every write uses ID 0, reads are at most 16 beats and writes at most 4"
+
+[[allow]]
+what = "unread_input"
+names = ["axi_rresp[0]", "axi_rlast", "axi_bid", "apb_paddr[0]", "apb_paddr[1]", "apb_pprot"]
+reason = "SLVERR and DECERR share bit 1 of the read response, each read stream counts its own beats, every write uses ID 0, registers are word aligned and protection is not decoded"
