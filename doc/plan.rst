@@ -453,8 +453,9 @@ pair mirrored in x, so that all port bands face the column between them,
 and the north pair is also flipped in y, so that the four bands lie beside
 the middle of the column. The top's own logic is about 13,600 um2 and its
 three SRAMs 7,140 um2, so at 52% it needs about 40,000 um2 of core beside
-the partitions. That sets the column at 73.9 um wide, and the die at
-417.6 x 490.3 um (about 1:1.17). The channel
+the partitions. That sets the column at about 74 um wide. The floorplan
+script derives it from the synthesized netlist's area, and the current
+netlist gives a column of 77.3 um and a die of 421.2 x 490.3 um. The channel
 between the north and south partitions is 10.75 um, and carries no top
 cells. ``u_rtn_ram0`` stands at the south end of the column above the AXI
 pins, and ``u_rtn_ram1`` and ``u_wcb_ram`` at the north end below the APB
