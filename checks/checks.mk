@@ -87,15 +87,37 @@ check-ir-fails:
 	grep '^FAIL ir' $(CHECKS_OUT)/ir_fails/check.log
 	@echo "the IR check failed the 2.14% drop, as it must"
 
+# Flat timing of the engine
+# The memories have a typical view alone, which serves both corners. The bad input is a copy of the top's final
+# netlist and parasitics, written at check time, in which u_part0's clock pin follows a chain of 16 buffers.
+.PHONY: check-flat check-flat-fails
+FLAT_OUT         = $(CHECKS_OUT)/flat
+FLAT_MEMORY_LIBS = $(foreach memory,fakeram7_256x256 fakeram7_64x256 fakeram_256x128,$(LIB_DIR)/$(memory).lib)
+FLAT_SS_LIBS     = $(call corner_libs,SS) $(FLAT_MEMORY_LIBS)
+FLAT_FF_LIBS     = $(call corner_libs,FF) $(FLAT_MEMORY_LIBS)
+FLAT_LATE        = $(FLAT_OUT)/late_partition
+
+check-flat:
+	python3 checks/flat_timing.py --threads $(THREADS) --out $(FLAT_OUT)
+
+check-flat-fails:
+	python3 $(CASES)/flat_late_clock/late_clock.py $(BUILD)/wse_top/6_final.v $(BUILD)/wse_top/6_final.spef $(FLAT_LATE)
+	if python3 checks/flat_timing.py --threads $(THREADS) --top-netlist $(FLAT_LATE)/wse_top.v \
+	    --top-spef $(FLAT_LATE)/wse_top.spef --out $(FLAT_LATE) > $(FLAT_LATE)/check.log; then \
+	  echo "the flat check passed a partition clocked 16 buffers late"; exit 1; fi
+	grep '^FAIL flat' $(FLAT_LATE)/check.log
+	grep -E '^  hold ff top to partition +-[0-9]+\.[0-9] ps .* -> u_part0/' $(FLAT_LATE)/check.log
+	@echo "the flat check failed the late partition clock, as it must"
+
 # All checks
 # Every check runs even after a failure, and the target fails if any did. The floorplan check is taken on the
 # layouts as they stand, so that a changed source does not start the flow again from here.
 OWN_CHECKS = check-reset "check-scan LEVEL=wse_part" "check-scan LEVEL=wse_top" "check-vt LEVEL=wse_part" \
              "check-vt LEVEL=wse_top" check-power "check-spares LEVEL=wse_part" "check-spares LEVEL=wse_top" \
              "check-floorplan LEVEL=wse_part -o $(BUILD)/wse_part/3_place.odb" \
-             "check-floorplan LEVEL=wse_top -o $(BUILD)/wse_top/3_place.odb" check-ir
+             "check-floorplan LEVEL=wse_top -o $(BUILD)/wse_top/3_place.odb" check-ir check-flat
 OWN_CHECKS_FAILS = check-reset-fails check-scan-fails check-vt-fails check-power-fails check-spares-fails \
-                   check-ir-fails check-floorplan-fails
+                   check-ir-fails check-floorplan-fails check-flat-fails
 
 own-checks:
 	@failed=""; \
