@@ -80,6 +80,13 @@ module wse_apb_host (
       fail($sformatf("pready high at pclk edge %0d after presetn rose", after));
   end
 
+  // Check that pready and irq fall with the pin, not at the next edge
+  always @(negedge presetn) begin
+    #0.01;
+    if (edges > 2 && (apb_pready !== 1'b0 || irq !== 1'b0))
+      fail($sformatf("pready %0d irq %0d still high after presetn fell", apb_pready, irq));
+  end
+
   // Keep inputs away from the clock edge
   task automatic leave_edge();
     if ($realtime == last_edge)

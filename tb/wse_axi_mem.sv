@@ -132,6 +132,8 @@ module wse_axi_mem
   response_t    response_queue [$];
   int           write_beat_index;
   int           edges_after_release;
+  int           aw_accepted;
+  int           w_finished;
   int           read_slot;
   bit           read_open;
 
@@ -394,6 +396,8 @@ module wse_axi_mem
     check_burst("AR", axi_arid, axi_araddr, axi_arlen, axi_arsize, axi_arburst);
     if (axi_arid > 4'd3)
       fail($sformatf("AR id %0d is not one of the four stream IDs", axi_arid));
+    if (axi_arid == 4'd3 && axi_araddr[10:5] == 6'd0)
+      fail($sformatf("AR id 3 reads the width table at %s, which is no side run", place(0, axi_araddr)));
     field = field_of_id(axi_arid);
     if (field_records > 0 && (!in_field(field, axi_araddr) || !in_field(field, axi_araddr + 32 * axi_arlen)))
       fail($sformatf("AR id %0d at 0x%08h of %0d beats is outside field %0d", axi_arid, axi_araddr,
@@ -548,6 +552,29 @@ module wse_axi_mem
       fail("W beat changed or dropped before wready");
   endfunction
 
+  // Check the tied outputs in every cycle, valid or not
+  function automatic void check_tied();
+    if (axi_arsize != 3'd5 || axi_arburst != 2'd1)
+      fail($sformatf("AR size %0d burst %0d, not the tied 5 and INCR", axi_arsize, axi_arburst));
+    if (axi_awsize != 3'd5 || axi_awburst != 2'd1 || axi_awid != 4'd0)
+      fail($sformatf("AW size %0d burst %0d id %0d, not the tied 5, INCR and 0", axi_awsize, axi_awburst,
+                     axi_awid));
+    if (axi_wstrb != '1)
+      fail($sformatf("W strobes 0x%08h, not the tied all ones", axi_wstrb));
+  endfunction
+
+  // Check bready and how far W runs ahead of AW
+  // W beats may belong to the burst after the one whose address waits on
+  // the port, never to a later one. The third edge after release sets
+  // bready (two for the reset synchronizer, one for its register), so it
+  // must be high at every edge from the fourth on.
+  function automatic void check_write_order();
+    if (edges_after_release >= 4 && axi_bready !== 1'b1)
+      fail($sformatf("bready low at clk edge %0d after rst_n rose", edges_after_release));
+    if (axi_wvalid && w_finished > aw_accepted + 1)
+      fail($sformatf("W beat of burst %0d offered after only %0d AW handshakes", w_finished + 1, aw_accepted));
+  endfunction
+
   function automatic void hold_requests();
     ar_held = axi_arvalid && !axi_arready;
     ar_held_id = axi_arid;
@@ -572,6 +599,8 @@ module wse_axi_mem
     write_error_count = 0;
     write_beat_index = 0;
     edges_after_release = 0;
+    aw_accepted = 0;
+    w_finished = 0;
     read_open = 1'b0;
     arready_n = 1'b0;
     awready_n = 1'b0;
@@ -603,6 +632,14 @@ module wse_axi_mem
   always @(posedge clk)
     cycle <= cycle + 1;
 
+  // Check that every valid and ready falls with the pin, not at the next edge
+  always @(negedge rst_n) begin
+    #0.01;
+    if (cycle >= 4 && (axi_arvalid || axi_awvalid || axi_wvalid || axi_rready || axi_bready))
+      fail($sformatf("valid or ready still high after rst_n fell (ar %0d aw %0d w %0d r %0d b %0d)",
+                     axi_arvalid, axi_awvalid, axi_wvalid, axi_rready, axi_bready));
+  end
+
   // Drive the outputs after the edge, so that registers behind clock buffers never see them early
   always @(posedge clk) begin
     #0.05;
@@ -621,6 +658,8 @@ module wse_axi_mem
 
   // Subordinate
   always @(posedge clk) begin
+    if (cycle >= 4)
+      check_tied();
     if (!rst_n) begin
       // Judge the reset outputs once a few edges have let a random start state settle
       if (cycle >= 4 && (axi_arvalid || axi_awvalid || axi_wvalid || axi_rready || axi_bready))
@@ -634,6 +673,8 @@ module wse_axi_mem
       write_beat_index = 0;
       clear_record_order();
       edges_after_release = 0;
+      aw_accepted = 0;
+      w_finished = 0;
       rvalid_n = 1'b0;
       bvalid_n = 1'b0;
       arready_n = 1'b0;
@@ -644,20 +685,25 @@ module wse_axi_mem
       w_held = 1'b0;
     end else begin
       // The logic behind the port leaves reset two edges after rst_n rises
-      if (edges_after_release < 2) begin
+      if (edges_after_release < 4)
         edges_after_release++;
-        if (cycle >= 4 && (axi_arvalid || axi_awvalid || axi_wvalid || axi_rready || axi_bready))
-          fail($sformatf("valid or ready high at clk edge %0d after rst_n rose", edges_after_release));
-      end
+      if (edges_after_release <= 2 && cycle >= 4 &&
+          (axi_arvalid || axi_awvalid || axi_wvalid || axi_rready || axi_bready))
+        fail($sformatf("valid or ready high at clk edge %0d after rst_n rose", edges_after_release));
       check_stable();
+      check_write_order();
 
       // Address and write data channels
       if (axi_arvalid && axi_arready)
         accept_read();
-      if (axi_awvalid && axi_awready)
+      if (axi_awvalid && axi_awready) begin
         accept_write_address();
+        aw_accepted++;
+      end
       if (axi_wvalid && axi_wready) begin
         write_beat_t beat;
+        if (axi_wlast)
+          w_finished++;
         beat.data = axi_wdata;
         beat.strb = axi_wstrb;
         beat.last = axi_wlast;
