@@ -20,16 +20,19 @@ at most 3), and no burst crosses a 2 KiB slot.
 Each address channel leaves through a register slice that holds at most
 two requests, one on the port and one waiting, in issue order. The address
 and length outputs can change while their valid is low and are not reset.
-A burst's W beats can reach the port before its own AW handshake, at most
-one burst ahead, so the subordinate must accept write data ahead of its
-address, as AXI4 allows. Write responses take effect one cycle after their
-handshake, and ``axi_bready`` stays high once the port has left reset.
+A burst's W beats can reach the port before its own AW handshake, so the
+subordinate must accept write data ahead of its address, as AXI4 allows.
+A W beat belongs at most to the burst after the one whose address waits on
+the port. Write responses take effect one cycle after their handshake, and
+``axi_bready`` is high from the third ``clk`` edge after ``rst_n`` rises.
+The fields marked "always" below hold in every cycle, valid or not.
 
 =================== ===== ====== =========================================
 port                width dir    use
 =================== ===== ====== =========================================
 ``axi_arid``        4     out    0 current-field tables and records, 1
                                  previous field, 2 velocity, 3 side runs
+                                 (never a width table)
 ``axi_araddr``      32    out
 ``axi_arlen``       8     out
 ``axi_arsize``      3     out    always 5
