@@ -34,7 +34,7 @@ MEMORY_TAP_PS_PER_UM = 0.1
 
 # Routing
 ROUTE_LAYER_ADJUSTMENT ?= 0.1
-SLEW_MARGIN            = 15
+SLEW_MARGIN            ?= 15
 CAP_MARGIN             = 15
 PORT_BUFFER            = BUFx2_ASAP7_75t_R
 ANTENNA_MARGIN         = 10

@@ -56,5 +56,9 @@ PLACE_DENSITY     = 0.60
 # it ends with none, and detailed routing then converges with no violation.
 ROUTE_LAYER_ADJUSTMENT = 0
 
+# Long nets in the column came out of detailed routing with up to 0.53 ns of slew at SS against the
+# 0.32 ns limit, after repair with 15% in hand on the global routes, so the top keeps 30%.
+SLEW_MARGIN            = 30
+
 # Pictures
 PICTURE_WIDTH     = 2400

@@ -35,9 +35,9 @@ lib = { slow = "build/wse_part/views/wse_part_ss.lib", typical = "build/wse_part
 # Scan
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }
-ports = ["scan_in*", "scan_out*"]
+ports = ["scan_in*", "scan_out*", "u_part*/scan_in*"]
 stage = "layout"
-reason = "scan flops are swapped in and stitched after the floorplan, so the RTL has no chains"
+reason = "scan flops are swapped in and stitched after the floorplan, so the RTL has no chains, and the partitions' scan inputs are joined into the top's chains there"
 
 # Resets
 [[crossing]]

@@ -1,0 +1,29 @@
+name,figure,value
+wse_part,bench_cycles,10992
+wse_part,bench_idle_end_ns,13948
+wse_part,bench_idle_start_ns,11948
+wse_part,bench_job_points_per_kcycle,6707
+wse_part,bench_load_end_ns,11584
+wse_part,bench_load_start_ns,6887
+wse_part,bench_points_per_kcycle,7846
+wse_part,bench_read_beats,6478
+wse_part,bench_read_beats_current,2115
+wse_part,bench_read_beats_needed,6478
+wse_part,bench_read_beats_previous,2049
+wse_part,bench_read_beats_side,266
+wse_part,bench_read_beats_velocity,2048
+wse_part,bench_starve_cycles,1431
+wse_part,bench_stored_width_bits,5.983
+wse_part,bench_write_beats,2056
+wse_part,cell_area_um2,14323.1
+wse_part,core_area_um2,39854.4
+wse_part,die_area_um2,40733.8
+wse_part,excepted_endpoints,0
+wse_part,exceptions,4
+wse_part,hold_slack_ns,0.010127
+wse_part,period_ns,1
+wse_part,power_mw,84.7553
+wse_part,setup_slack_ns,0.032785
+wse_part,synth_cells,79168
+wse_part,timed_endpoints,77816
+wse_part,wire_length_um,665701
