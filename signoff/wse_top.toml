@@ -34,10 +34,10 @@ lib = { slow = "build/wse_part/views/wse_part_ss.lib", typical = "build/wse_part
 
 # Scan
 [[inserted]]
-hold = { scan_en = 0, test_mode = 0 }
-ports = ["scan_in*", "scan_out*", "u_part*/scan_in*"]
+hold = { scan_en = 0, test_mode = 0, "wse_part/scan_in" = 0 }
+ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "scan flops are swapped in and stitched after the floorplan, so the RTL has no chains, and the partitions' scan inputs are joined into the top's chains there"
+reason = "scan flops are swapped in and stitched after the floorplan, so the RTL has no chains; the partitions' scan inputs, tied low in the RTL, are joined into the top's chains there, and a partition reads them only while scan_en is high"
 
 # Resets
 [[crossing]]
