@@ -4,6 +4,8 @@ import re
 import netlist
 
 OUTPUT_PINS = re.compile(r"^(Y|QN|Q|H|L|GCLK|CON|SN|rd_out\[\d+\])$")
+PARTITION_OUTPUTS = ("out_", "sts_", "scan_out", "cur_credit", "aux_credit")
+CLOCK_PORTS = ("clk", "pclk")
 
 
 def read_dump(path, scopes):
@@ -113,38 +115,24 @@ def tcl_name(instance, pin=None):
     return "{" + re.sub(r"([\[\]*?])", r"\\\1", instance) + "/" + pin + "}"
 
 
-def write_commands(path, module, nets, cycles, duration, prefix=""):
+def write_commands(path, module, nets, cycles, duration, prefix="", blocks=False):
     """Write set_power_activity for the driver of every net with activity, and return the nets written and missed.
     Activity is in transitions per clk cycle, counted on the dump's own clk, so that the simulated period does not
-    matter."""
+    matter. With blocks, the output pins of the partition views count as drivers too."""
     drivers = {}
-    clocked = {}
     for instance, (master, pins) in module.instances.items():
         for pin, net in pins.items():
-            if pin in ("CLK", "clk"):
-                clocked.setdefault(net, []).append((instance, pin))
-            if OUTPUT_PINS.match(pin) or (master == "wse_part" and pin.startswith(("out_", "sts_", "scan_out",
-                                                                                    "cur_credit", "aux_credit"))):
+            if OUTPUT_PINS.match(pin) or (blocks and master == "wse_part" and pin.startswith(PARTITION_OUTPUTS)):
                 drivers[net] = (instance, pin)
     written = 0
     missed = 0
     with open(path, "a") as out:
-        # Cut the clock network at every gate that stayed off through the window
-        # The timer gives every pin of a clock network its clock's full activity, even behind a gate that is off,
-        # and takes no activity set on such a pin. A gate that was on at times keeps its ideal clock, because cut
-        # loose before the clock tree its output would drive every flop with a slow edge.
-        for instance, (master, pins) in module.instances.items():
-            if master.startswith("ICG") and nets.get(pins.get("GCLK"), (1, 0))[0] == 0:
-                name = instance[1:] if instance.startswith("\\") else instance
-                out.write(f"set_disable_timing -from CLK -to GCLK [get_cells {tcl_name(prefix + name, '')}]\n")
+        # Annotate gated clock nets like any other net
+        # The timer carries the activity of a clock gate's output down its tree, and keeps the clock's own
+        # activity only on the free-running tree from the port.
         for net, (toggles, ones) in nets.items():
             activity = toggles / cycles
             duty = ones / duration
-            # Set the clock pins of the loads too, which are no longer in a clock network
-            for instance, pin in clocked.get(net, []):
-                name = instance[1:] if instance.startswith("\\") else instance
-                out.write(f"set_power_activity -pins [get_pins {tcl_name(prefix + name, pin)}]"
-                          f" -activity {activity:.6g} -duty {duty:.6g} -clock $clock\n")
             if net in drivers:
                 instance, pin = drivers[net]
                 name = instance[1:] if instance.startswith("\\") else instance
@@ -152,8 +140,9 @@ def write_commands(path, module, nets, cycles, duration, prefix=""):
                           f" -activity {activity:.6g} -duty {duty:.6g} -clock $clock\n")
                 written += 1
             elif net in module.ports and not prefix:
-                out.write(f"set_power_activity -input_ports [get_ports {tcl_name(net)}]"
-                          f" -activity {activity:.6g} -duty {duty:.6g} -clock $clock\n")
+                if net not in CLOCK_PORTS:
+                    out.write(f"set_power_activity -input_ports [get_ports {tcl_name(net)}]"
+                              f" -activity {activity:.6g} -duty {duty:.6g} -clock $clock\n")
                 written += 1
             elif not prefix:
                 missed += 1

@@ -5,7 +5,7 @@ CASES        = tests/cases
 RESET_STAGE ?= 3_place
 SCAN_STAGE  ?= 3_place
 SPARE_STAGE ?= 3_place
-POWER_STAGE ?= 3_place
+POWER_STAGE ?= 6_final
 CHECK_LAYOUT = openroad -exit -no_splash -no_init -threads 1
 
 .PHONY: check-reset check-scan check-vt check-power check-spares check-ir own-checks \
