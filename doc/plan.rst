@@ -577,3 +577,11 @@ The hold budget is 0 ps on both sides. A top register launches no earlier
 than its own clock arrival plus a clock to output of at least 20 ps at the
 fast corner, so the partition needs only its pin buffer to meet the 8 ps
 hold uncertainty.
+
+RTL freeze
+----------
+
+The RTL of both levels is frozen at commit ``dbaa334`` (AXI register
+slices on the address channels). From then on, an RTL change needs a reason
+from a sign-off report, a review finding or a failing test, named in its
+commit, and the sign-off runs of the levels that it touches are repeated.
