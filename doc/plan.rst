@@ -496,7 +496,9 @@ clock port, and a chain of buffers at the root of the top's tree, common
 to all its registers, delays them until their mean arrival meets the
 partitions' registers (the pin's arrival plus the insertion delay of the
 partition's timing view). Because the chain is common, it adds no derate
-to paths between the top's registers. The SRAMs are on taps ahead of
+to paths between the top's registers. In the routed top the partitions'
+pins arrive at 250 to 262 ps at SS, their registers at 578 to 590 ps, and
+the top's registers at a mean of 572 ps after four delay stages. The SRAMs are on taps ahead of
 their input registers. ``pclk`` enters at the north edge and stays in the
 APB region.
 

@@ -11,3 +11,13 @@ date,check,level,stage,result,figure,record
 2026-12-21,spares,wse_top,3_place,PASS,268 on clk and 88 on pclk ungated,2026-12-21-own-checks.rst
 2026-12-21,ir,engine,,FAIL,no ir result in either level's report,2026-12-21-own-checks.rst
 2026-12-21,power,wse_part,3_place,FAIL,idle 18.7-19.6% of full load (estimate),2026-12-21-own-checks.rst
+2026-12-21,reset,wse_top RTL and RTL top with wse_part netlists,6_final,PASS,every control output known after both resets,2026-12-21-signoff-pass-2.rst
+2026-12-21,reset,both netlists,6_final,FAIL,AXI valids and partition credits unknown in about 510 of 518 samples,2026-12-21-signoff-pass-2.rst
+2026-12-21,scan,wse_part,6_final,PASS,4 chains 4771-4772 flops 0 wrong,2026-12-21-signoff-pass-2.rst
+2026-12-21,scan,wse_top,6_final,PASS,8 chains 14688-14691 flops and 1 of 407 0 wrong,2026-12-21-signoff-pass-2.rst
+2026-12-21,vt,wse_part,6_final,PASS,0.0% SLVT of 92227 cells,2026-12-21-signoff-pass-2.rst
+2026-12-21,vt,wse_top,6_final,PASS,0.0% SLVT of 99350 cells,2026-12-21-signoff-pass-2.rst
+2026-12-21,spares,wse_part,6_final,PASS,260 spare flops ungated on clk,2026-12-21-signoff-pass-2.rst
+2026-12-21,spares,wse_top,6_final,PASS,268 on clk and 72 on pclk ungated,2026-12-21-signoff-pass-2.rst
+2026-12-21,power,engine,6_final,PASS,idle 5.0-5.2% per partition 6.6% top 5.4% engine (standard cells),2026-12-21-signoff-pass-2.rst
+2026-12-21,flat,engine,6_final,PASS,setup +43.4 ps SS hold +32.9 ps SS +8.9 ps FF,2026-12-21-signoff-pass-2.rst
