@@ -259,6 +259,13 @@ Resets
   ``presetn`` pulse never starts, aborts or completes a job. The interrupt
   is low during and after the reset until a new completion.
 
+Both resets together (at power-up, for example)
+  ``rst_n`` must stay low until ``presetn`` has been low for at least three
+  rising ``pclk`` edges (30 ns at 100 MHz). The ``clk`` side samples the
+  ``pclk`` side's start request as soon as it leaves reset, and until the
+  ``pclk`` registers have taken their reset, that request holds its
+  power-up value and could start a job.
+
 While either reset is asserted, no port accepts a transfer. Each reset is
 released through a two-stage synchronizer, so the logic behind a port
 leaves reset two cycles of its clock after the pin rises, and the port

@@ -168,6 +168,8 @@ module wse_reset_tb;
         apb_penable = 1'b0;
     endtask
 
+    localparam int PCLK_RESET_EDGES = 3;
+
     int unsigned hold_cycles;
     logic [31:0] status;
     logic [31:0] id;
@@ -177,13 +179,20 @@ module wse_reset_tb;
         if (!$value$plusargs("hold_cycles=%d", hold_cycles)) begin
             hold_cycles = 16;
         end
-        $display("reset check: both resets unknown, then low for %0d clk cycles", hold_cycles);
+        $display("reset check: both resets unknown, then low for %0d clk cycles and %0d pclk edges",
+                 hold_cycles, PCLK_RESET_EDGES);
 
         // Assert both resets
+        // Keep rst_n low until the pclk side's reset has reached its registers. Released earlier, the
+        // clk side samples the start request and the status acknowledge while they are still unknown,
+        // and terms such as the start accept (request & ~acknowledge) stay unknown in the netlists.
         #5.2;
         rst_n = 1'b0;
         presetn = 1'b0;
-        repeat (hold_cycles) @(posedge clk);
+        fork
+            repeat (hold_cycles) @(posedge clk);
+            repeat (PCLK_RESET_EDGES) @(posedge pclk);
+        join
 
         // Release both and keep sampling
         #0.2;
