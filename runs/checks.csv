@@ -12,7 +12,8 @@ date,check,level,stage,result,figure,record
 2026-12-21,ir,engine,,FAIL,no ir result in either level's report,2026-12-21-own-checks.rst
 2026-12-21,power,wse_part,3_place,FAIL,idle 18.7-19.6% of full load (estimate),2026-12-21-own-checks.rst
 2026-12-21,reset,wse_top RTL and RTL top with wse_part netlists,6_final,PASS,every control output known after both resets,2026-12-21-signoff-pass-2.rst
-2026-12-21,reset,both netlists,6_final,FAIL,AXI valids and partition credits unknown in about 510 of 518 samples,2026-12-21-signoff-pass-2.rst
+2026-12-21,reset,both netlists,6_final,FAIL,AXI valids and partition credits unknown in about 510 of 518 samples (rst_n released before the pclk side took its reset),2026-12-21-signoff-pass-2.rst
+2026-12-21,reset,all three views,6_final,PASS,every control output known after both resets with rst_n held until presetn acts,2026-12-21-signoff-pass-2.rst
 2026-12-21,scan,wse_part,6_final,PASS,4 chains 4771-4772 flops 0 wrong,2026-12-21-signoff-pass-2.rst
 2026-12-21,scan,wse_top,6_final,PASS,8 chains 14688-14691 flops and 1 of 407 0 wrong,2026-12-21-signoff-pass-2.rst
 2026-12-21,vt,wse_part,6_final,PASS,0.0% SLVT of 92227 cells,2026-12-21-signoff-pass-2.rst
