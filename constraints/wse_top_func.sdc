@@ -45,10 +45,14 @@ set_output_delay {*}$outside -min 0 $axi_outputs
 
 # Scan ports of the clk chains
 # The tester drives the scan ports only while scan_en is high, so in this mode they stay static. They keep a
-# bound of one cycle from the registers' clock, with no external delay, so that no path is left untimed.
-# The shift mode holds them to the shift budgets.
-set_input_delay {*}$outside 0 [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6]}]
-set_output_delay {*}$outside 0 [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6]}]
+# budget of 100 ps against the registers' mean clock arrival, so that no path is left untimed. The shift mode
+# holds them to the shift budgets.
+set clk_scan_inputs [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6]}]
+set clk_scan_outputs [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6]}]
+set_input_delay {*}$outside -max 100 $clk_scan_inputs
+set_input_delay {*}$outside -min 0 $clk_scan_inputs
+set_output_delay {*}$outside -max 100 $clk_scan_outputs
+set_output_delay {*}$outside -min 0 $clk_scan_outputs
 
 # APB4 completer and interrupt on pclk
 set apb_inputs [get_ports {apb_psel apb_penable apb_pwrite apb_paddr* apb_pwdata* apb_pstrb* apb_pprot*}]
@@ -60,8 +64,10 @@ set_output_delay {*}$outside -max 4500 $apb_outputs
 set_output_delay {*}$outside -min 0 $apb_outputs
 
 # Scan ports of the pclk chain
-set_input_delay {*}$outside 0 [get_ports {scan_in[7]}]
-set_output_delay {*}$outside 0 [get_ports {scan_out[7]}]
+set_input_delay {*}$outside -max 100 [get_ports {scan_in[7]}]
+set_input_delay {*}$outside -min 0 [get_ports {scan_in[7]}]
+set_output_delay {*}$outside -max 100 [get_ports {scan_out[7]}]
+set_output_delay {*}$outside -min 0 [get_ports {scan_out[7]}]
 
 # Asynchronous resets
 # Both resets assert at any time and release through their synchronizers. Each gets a delay on its own clock

@@ -69,13 +69,25 @@ cts: $(OUT)/4_cts.odb
 
 # Global route, timing repair on it, antennas and detailed route
 ROUTE_SETTINGS = $(ROUTE_LAYER_ADJUSTMENT) $(SLEW_MARGIN) $(CAP_MARGIN) $(PORT_BUFFER) $(ANTENNA_MARGIN) $(SETUP_MARGIN) $(HOLD_MARGIN) $(DONT_USE)
+# A level that sets ROUTE_ECO = 1 then repairs slew and capacitance on the routed database with the mode
+# pins free, and the repaired database takes the stage's name. The routed one is kept as 5_2_detailed.odb.
+ROUTE_ECO ?= 0
+ECO_SLEW_PINS ?=
+ECO_INPUTS = $(if $(filter 1,$(ROUTE_ECO)),flow/eco.tcl $(ECO_SLEW_PINS))
 $(OUT)/.route.sum: $(OUT)/4_cts.odb FORCE
-	$(call content_sum,$(OUT)/4_cts.odb flow/route.tcl flow/read_constraints.tcl $(FUNC_SDC) flow/$(LEVEL).mk,\
-	  $(ROUTE_SETTINGS))
+	$(call content_sum,$(OUT)/4_cts.odb flow/route.tcl flow/read_constraints.tcl $(FUNC_SDC) flow/$(LEVEL).mk \
+	  $(ECO_INPUTS),$(ROUTE_SETTINGS))
 
 $(OUT)/5_route.odb: $(OUT)/.route.sum
 	@echo "routing of $(LEVEL)"
 	$(RUN_LAYOUT) -log $(LOGS)/5_route.log flow/route.tcl > /dev/null
+ifeq ($(ROUTE_ECO),1)
+	@echo "electrical ECO of $(LEVEL)"
+	$(RUN_LAYOUT) -log $(LOGS)/5_eco.log flow/eco.tcl > /dev/null
+	cp $(OUT)/5_route.odb $(OUT)/5_2_detailed.odb
+	cp $(OUT)/5_eco.odb $(OUT)/5_route.odb
+	@cat $(OUT)/reports/5_eco_summary.txt
+endif
 	@cat $(OUT)/reports/5_global_summary.txt
 
 route: $(OUT)/5_route.odb
