@@ -38,3 +38,6 @@ date,level,stage,setup_wns_ps,setup_tns_ps,hold_wns_ps,overflow,drc,cell_area_um
 2026-12-21,wse_top,4_cts,30.5,0.0,10.0,0,not routed,16509.8,2026-12-21-signoff-pass-2.rst
 2026-12-21,wse_top,5_route,16.0,0.0,9.1,0,0,,2026-12-21-signoff-pass-2.rst
 2026-12-21,wse_top,6_final,67.8,0.0,8.8,0,0,17341.8,2026-12-21-signoff-pass-2.rst
+2026-12-21,wse_top,4_cts,61.6,0.0,10.0,0,not routed,16417.2,2026-12-21-signoff-pass-2.rst
+2026-12-21,wse_top,5_route,76.8,0.0,10.0,0,0,,2026-12-21-signoff-pass-2.rst
+2026-12-21,wse_top,6_final,87.8,0.0,7.8,0,0,17000.0,2026-12-21-signoff-pass-2.rst
