@@ -26,13 +26,14 @@ model = ["tb/models/fakeram7_64x256.v"]
 name = "fakeram_256x128"
 
 # Hardened partition
-# Gate simulation takes the partition's final netlist as its model, since the partition's RTL checks its
-# own assertions from the random start state before any reset has acted, and the netlist is what is built.
+# Gate simulation takes the partition's synthesized netlist as its model, which the partition's own run
+# proves equal to its final netlist, since the partition's RTL checks its own assertions from the random
+# start state before any reset has acted, and the final netlist holds fill cells that have no model.
 [[macro]]
 name = "wse_part"
 lef = "build/wse_part/views/wse_part.lef"
 gds = "build/wse_part/6_final.gds"
-model = ["build/wse_part/6_final.v"]
+model = ["build/wse_part/1_synth.v"]
 lib = { slow = "build/wse_part/views/wse_part_ss.lib", typical = "build/wse_part/views/wse_part_tt.lib", fast = "build/wse_part/views/wse_part_ff.lib" }
 
 # Scan
