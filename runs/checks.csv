@@ -21,4 +21,4 @@ date,check,level,stage,result,figure,record
 2026-12-21,spares,wse_part,6_final,PASS,260 spare flops ungated on clk,2026-12-21-signoff-pass-2.rst
 2026-12-21,spares,wse_top,6_final,PASS,268 on clk and 72 on pclk ungated,2026-12-21-signoff-pass-2.rst
 2026-12-21,power,engine,6_final,PASS,idle 5.0-5.2% per partition 6.6% top 5.4% engine (standard cells),2026-12-21-signoff-pass-2.rst
-2026-12-21,flat,engine,6_final,PASS,setup +43.4 ps SS hold +32.9 ps SS +8.9 ps FF,2026-12-21-signoff-pass-2.rst
+2026-12-21,flat,engine,6_final,PASS,setup +43.4 ps SS hold +17.8 ps SS +7.8 ps FF (top after the ECO),2026-12-21-signoff-pass-2.rst
