@@ -98,10 +98,13 @@ flat timing (engine)         not run                 setup +43.4 ps, hold
     PASS  sdc          21 of 21 items passed
     OPEN  size         1 of 2 items passed
             fail cells: 69329 cells (at most 60000), buffers and ties aside; 40000 planned
+    OPEN  mutants      1 of 2 items passed
+            fail all: 83.333 % (at least 85), 25 of 30 caught (1 others proved equivalent)
 
 Setup slack is +95.3 ps at SS and hold slack +8.5 ps at FF in functional
-mode. When this record was written, the run's DRC and mutant checks had
-not ended.
+mode. When this record was written, the run's DRC check had been running for
+more than 45 minutes and had not ended, so the run has no verdict and
+``runs/signoff.csv`` has no row for the top.
 
 With the partition's 0.43% and 0.55%, the two levels' drops add up to
 1.60% on VDD and 1.53% on VSS, against 2%.
