@@ -183,24 +183,33 @@ check-floorplan-fails: $(BUILD)/wse_part/1_synth.v
 	@echo "the check failed the wrong outline, as it must"
 
 # Sign-off
-# Every level is built to GDS, the partition first with its final views, then each level's whole sign-off
-# run and the project's own checks on the final netlists. Every step runs even after a failure, and the
-# target fails if any did. Pass SIGNOFF_FLAGS=--record to renew runs/signoff.csv.
+# Every level is built to GDS, the partition first with its final views. The partition's whole sign-off run
+# then goes side by side with the top's layout, and the top's run follows; the project's own checks come last,
+# on the final netlists. Every step runs even after a failure, and the target fails if any did. Pass
+# SIGNOFF_FLAGS=--record to renew runs/signoff.csv. The cores are pinned: the partition's run takes
+# SIGNOFF_CORES beside the layout's THREADS, and the top's run takes SIGNOFF_TOP_CORES alone.
 SIGNOFF_LEVELS = wse_part wse_top
 SIGNOFF_FLAGS ?=
+SIGNOFF_CORES = 10
+SIGNOFF_TOP_CORES = 14
 OWN_CHECK_STAGES = RESET_STAGE=6_final SCAN_STAGE=6_final SPARE_STAGE=6_final POWER_STAGE=6_final
 
-signoff:
-	$(MAKE) LEVEL=wse_part gds final-views
-	$(MAKE) LEVEL=wse_top gds route-picture
-	$(MAKE) LEVEL=wse_part route-picture
+signoff-level-%: FORCE
 	@mkdir -p $(BUILD)/signoff
+	@echo "== signoff $*"
+	signoff run signoff/$*.toml -j $(SIGNOFF_CORES) --out $(BUILD)/signoff/$* $(SIGNOFF_FLAGS) \
+	  > $(BUILD)/signoff/$*.log 2>&1; status=$$?; tail -1 $(BUILD)/signoff/$*.log; exit $$status
+
+signoff-top-layout: FORCE
+	$(MAKE) LEVEL=wse_top gds route-picture
+
+signoff:
+	$(MAKE) LEVEL=wse_part gds final-views route-picture
 	@failed=""; \
-	for level in $(SIGNOFF_LEVELS); do \
-	  echo "== signoff $$level"; \
-	  signoff run signoff/$$level.toml --out $(BUILD)/signoff/$$level $(SIGNOFF_FLAGS) \
-	    | tee $(BUILD)/signoff/$$level.log || failed="$$failed, signoff $$level"; \
-	done; \
+	$(MAKE) -k -j 2 --output-sync=target signoff-level-wse_part signoff-top-layout \
+	  || failed="$$failed, partition sign-off or top layout"; \
+	$(MAKE) --no-print-directory SIGNOFF_CORES=$(SIGNOFF_TOP_CORES) signoff-level-wse_top \
+	  || failed="$$failed, signoff wse_top"; \
 	$(MAKE) --no-print-directory own-checks $(OWN_CHECK_STAGES) || failed="$$failed, own checks"; \
 	if [ -n "$$failed" ]; then echo "FAIL signoff: $${failed#, }"; exit 1; fi; \
 	echo "PASS signoff: every level and every own check"
