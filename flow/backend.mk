@@ -113,9 +113,10 @@ gds: $(OUT)/6_final.gds
 
 # Partition views from the final layout
 # They replace the views from placement, so they are written after those. Each corner has a session of its
-# own, from the constraints without the driving cell.
+# own, from the constraints without the driving cell. Their sum takes the placement views' sum, not the file
+# that this step overwrites, so that a finished step is not run again.
 $(OUT)/.final_views.sum: $(OUT)/6_final.odb $(VIEWS)/$(DESIGN)_ss.lib FORCE
-	$(call content_sum,$(OUT)/6_final.odb $(OUT)/6_final.spef $(VIEWS)/$(DESIGN)_ss.lib $(FUNC_SDC) \
+	$(call content_sum,$(OUT)/6_final.odb $(OUT)/6_final.spef $(OUT)/.views.sum $(FUNC_SDC) \
 	  flow/partition_views.tcl,$(VIEW_CORNERS) $(VIEW_SDC_DROPS))
 
 $(VIEWS)/$(DESIGN)_final.stamp: $(OUT)/.final_views.sum
