@@ -22,3 +22,14 @@ date,check,level,stage,result,figure,record
 2026-12-21,spares,wse_top,6_final,PASS,268 on clk and 72 on pclk ungated,2026-12-21-signoff-pass-2.rst
 2026-12-21,power,engine,6_final,PASS,idle 5.0-5.2% per partition 6.6% top 5.4% engine (standard cells),2026-12-21-signoff-pass-2.rst
 2026-12-21,flat,engine,6_final,PASS,setup +43.4 ps SS hold +17.8 ps SS +7.8 ps FF (top after the ECO),2026-12-21-signoff-pass-2.rst
+2026-12-21,reset,all three views,6_final,PASS,every control output known after both resets,2026-12-21-signoff-pass-3.rst
+2026-12-21,scan,wse_part,6_final,PASS,4 chains 4771-4772 flops 0 wrong,2026-12-21-signoff-pass-3.rst
+2026-12-21,scan,wse_top,6_final,PASS,8 chains 14688-14691 flops and 1 of 407 0 wrong,2026-12-21-signoff-pass-3.rst
+2026-12-21,vt,wse_part,6_final,PASS,0.0% SLVT of 92227 cells,2026-12-21-signoff-pass-3.rst
+2026-12-21,vt,wse_top,6_final,PASS,0.0% SLVT of 94481 cells,2026-12-21-signoff-pass-3.rst
+2026-12-21,power,engine,6_final,PASS,idle 5.0-5.2% per partition 6.7% top 5.4% engine (standard cells),2026-12-21-signoff-pass-3.rst
+2026-12-21,spares,wse_part,6_final,PASS,260 spare flops ungated on clk,2026-12-21-signoff-pass-3.rst
+2026-12-21,spares,wse_top,6_final,PASS,340 spare flops on clk and pclk ungated,2026-12-21-signoff-pass-3.rst
+2026-12-21,floorplan,both,3_place,PASS,54.0% and 52.0% at the floorplan channels 10.79 um spares 2.52% and 2.40%,2026-12-21-signoff-pass-3.rst
+2026-12-21,ir,engine,6_final,PASS,worst rails 0.55% + 1.17% = 1.72% against 2%,2026-12-21-signoff-pass-3.rst
+2026-12-21,flat,engine,6_final,PASS,setup +43.4 ps SS hold +17.8 ps SS +7.8 ps FF,2026-12-21-signoff-pass-3.rst

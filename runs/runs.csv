@@ -41,3 +41,5 @@ date,level,stage,setup_wns_ps,setup_tns_ps,hold_wns_ps,overflow,drc,cell_area_um
 2026-12-21,wse_top,4_cts,61.6,0.0,10.0,0,not routed,16417.2,2026-12-21-signoff-pass-2.rst
 2026-12-21,wse_top,5_route,76.8,0.0,10.0,0,0,,2026-12-21-signoff-pass-2.rst
 2026-12-21,wse_top,6_final,87.8,0.0,7.8,0,0,17000.0,2026-12-21-signoff-pass-2.rst
+2026-12-21,wse_part,6_final,26.5,0.0,10.7,0,0,14323.1,2026-12-21-signoff-pass-3.rst
+2026-12-21,wse_top,6_final,87.8,0.0,7.8,0,0,17000.0,2026-12-21-signoff-pass-3.rst

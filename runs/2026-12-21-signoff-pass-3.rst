@@ -1,0 +1,145 @@
+Third sign-off pass: both levels from a clean checkout
+=====================================================
+
+``make signoff SIGNOFF_FLAGS=--record`` was run on a clean checkout of
+commit ``5931b95`` with an empty ``build/``, on a machine that had never
+built the design. It rebuilt both levels from the RTL to GDS, ran the
+partition's whole sign-off at ``-j 10`` beside the top's layout, then the
+top's whole sign-off at ``-j 14``, then the project's own checks. It is the
+first top run to reach a verdict: the one of the second pass (record
+``2026-12-21-signoff-pass-2.rst``) was stopped before its DRC check ended.
+
+Layouts
+-------
+
+Each stage ran with pinned thread counts. The layouts came out as those of
+the second pass: the same slack, the same hold-buffer counts, and the
+same picture (``doc/wse_top_route.png`` did not change).
+
+============================ ======================= =======================
+figure (flow's own timer)    wse_part                wse_top
+============================ ======================= =======================
+setup WNS at SS, 6_final     +26.5 ps                +87.8 ps
+hold WNS, 6_final            +10.7 ps                +7.8 ps
+hold buffers                 3,484                   7,046
+global-route overflow        0                       0
+detailed-route DRC           0                       0
+============================ ======================= =======================
+
+Partition
+---------
+
+Whole run, 1,586 s at ``-j 10``::
+
+    PASS  slack        36 of 36 items passed, 250 s
+    PASS  gatesim      24 of 24 items passed, 743 s
+    PASS  drc          3 of 3 items passed, 904 s
+    PASS  ir           2 of 2 items passed, 969 s
+    PASS  mutants      2 of 2 items passed, 1027 s
+    PASS  sdc          20 of 20 items passed, 1586 s
+    SIGNOFF PASS wse_part: 27 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults, record
+
+``--record`` wrote the same 28 figures as the second pass's run
+(``runs/signoff.csv`` did not change for ``wse_part``).
+
+The mutants and coverage checks count the partition's port bench beside
+the engine's bench. Their notes give the figures by the engine's bench
+alone, which is what binds at a release: 76.7% of all mutants and 55% of
+control mutants (bars 85% and 70%), and 98.7% of lines and 98.5% of
+branches. No release run was made; by these notes the partition's would
+fail its mutants check.
+
+Top
+---
+
+Whole run, 2,529 s at ``-j 14``::
+
+    OPEN  size         1 of 2 items passed, 33 s
+            fail cells: 69329 cells (at most 60000), buffers and ties aside; 40000 planned
+    PASS  electrical   13 of 13 items passed, 334 s
+    PASS  slack        42 of 42 items passed, 353 s
+    PASS  routing      6 of 6 items passed, 1010 s
+    PASS  gatesim      24 of 24 items passed, 1100 s
+    PASS  sdc          21 of 21 items passed, 1224 s
+    PASS  power        4 of 4 items passed, 1332 s
+    OPEN  mutants      1 of 2 items passed, 1350 s
+            fail all: 83.333 % (at least 85), 25 of 30 caught (1 others proved equivalent)
+    PASS  lvs          7 of 7 items passed, 1404 s
+    PASS  ir           2 of 2 items passed, 1490 s
+    PASS  rtl          7 of 7 items passed, 1725 s
+    PASS  drc          3 of 3 items passed, 2529 s
+            note: the deck ran on 430 of the die's 2150 windows; --seed draws others
+    PASS  levels       1 of 1 items passed, 0 s
+    PASS  goals        1 of 1 items passed, 0 s
+    SIGNOFF OPEN wse_top (not signed off): 27 passed; open: mutants, size; not applicable: frozen, antenna, rebuilt, faults, record
+
+Setup slack is +95.3 ps at SS and hold slack +8.5 ps, power 399.4 mW,
+and the sustained rate 7,846 points a kcycle; ``--record`` added the
+top's 29 figures to ``runs/signoff.csv``. The two open checks are the ones
+listed in ``signoff/pending`` with their figures; the run's own notes name
+the five surviving mutants of the ``all`` draw:
+
+- 14, ``wse_part_in.v`` line 287, the queue term of ``u_part0.u_in.active``
+  stuck at 0: this signal feeds only the partition's clock-gate enable;
+- 17, ``wse_brick_chain.v`` line 36, one bit of the last position of a z
+  chain in ``u_part3``, which the next frame reloads before the lanes use it;
+- 25, ``wse_rd_snoop.v`` line 250, ``out_bit_a[1]`` stuck at 0: the offsets
+  that reach it are multiples of 8;
+- 27, ``wse_part.v`` line 88, the reset term of ``u_part0.gate_enable``:
+  only the partition's clock gate;
+- 30, ``wse_top.v`` line 219, the ``|part_aux_credit`` term of ``rd_work``
+  inverted: the read side's clock-gate enable.
+
+No new test was written for them in this pass.
+
+Project's own checks
+--------------------
+
+All of them passed, on the final layouts of this run
+(``OWN_CHECK_STAGES`` of the ``signoff`` target)::
+
+    PASS reset: every control output is known after both resets
+    PASS scan wse_part: every one of 4 chains shifts its pattern out after exactly its length (4771, 4771, 4771, 4772 flops)
+    PASS scan wse_top: every one of 8 chains shifts its pattern out after exactly its length (14688, 14689, 14688, 14689, 14688, 14689, 14691, 407 flops)
+    PASS vt wse_part: 0.0% of 92227 cells are SLVT, limit 28% (build/wse_part/6_final.v)
+    PASS vt wse_top: 0.0% of 94481 cells are SLVT, limit 28% (build/wse_top/6_final.v)
+    PASS power: idle within 15% of full load for each partition, the top's own cells and the engine
+    PASS spares: all 260 spare flops are scan flops clocked from clk ahead of every clock gate
+    PASS spares: all 340 spare flops are scan flops clocked from clk and pclk ahead of every clock gate
+    PASS ir: every rail within 2% for both levels together, an upper bound from the worst rails
+    PASS flat: setup ss WNS 43.4 ps, hold ss WNS 17.8 ps, hold ff WNS 7.8 ps, 0 driven nets without parasitics
+    PASS own checks
+
+Idle against full load, standard cells only (the power check, load window
+6,789 to 11,480 ns and idle window 11,848 to 13,848 ns of the workload on
+the final netlists, which ran at 7,856 points a kcycle there):
+
+=========== ============ ============ ==========
+level       load (mW)    idle (mW)    idle/load
+=========== ============ ============ ==========
+u_part0     40.583       2.091        5.2%
+u_part1     41.488       2.091        5.0%
+u_part2     40.892       2.091        5.1%
+u_part3     40.525       2.091        5.2%
+top         31.408       2.119        6.7%
+engine      194.364      10.474       5.4%
+=========== ============ ============ ==========
+
+The IR check took each level's worst drop for every rail: 0.55% in the
+partition and 1.17% at the top, 1.72% in all against 2%. The sign-off
+runs' own ``ir`` items give 0.43% and 0.55% (VDD, VSS) in the partition and
+1.17% and 0.98% at the top. The floorplan checks on both placed layouts
+passed: utilization 54.0% and 52.0% at the floorplan, channels of 10.79 um
+between partitions, spares 2.52% of the partition's cell area and 2.40% of
+the top's, every cell within 25 um of a full set. The flat timing sessions
+took 12.5 minutes and 9.0 GB at SS and 9.5 minutes and 9.0 GB at FF.
+
+Time
+----
+
+The partition's layout took 3 minutes and the top's 5 minutes, the top's
+beside the partition's sign-off run (26 minutes at ``-j 10``). The top's
+sign-off took 42 minutes at ``-j 14`` and the own checks 60 minutes, of
+which 13 in the two flat timing sessions, which ran side by side, and
+most of the rest (from 23:30 to about 00:15) in the power check's
+simulations and analysis. The whole ``make signoff`` took 2 hours 11 minutes.
