@@ -74,7 +74,7 @@ CI_FUNCTION = lock,design,bench,coverage,mutants
 
 # The top's configuration names the partition's synthesized netlist as its model, so that comes first.
 ci:
-	$(MAKE) model-check
+	$(MAKE) model-check cases-check
 	$(MAKE) LEVEL=wse_part synth
 	$(MAKE) -j 3 --output-sync=target ci-function-wse_part ci-function-wse_top ci-flow
 

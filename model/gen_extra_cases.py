@@ -69,8 +69,30 @@ def case_coefs_2x2():
     return case
 
 
+def case_rd_tables():
+    # Read errors on the tables of a previous-field and a velocity record, which
+    # the errors case leaves out, and on a data beat of another velocity record.
+    case = gen_cases.small_case("rd_tables", 1001, 2, 2, 5, scale=142, vel_scale=128, budget=96,
+                                image_base=0x0C80_0000, odd_fraction=0.0)
+
+    # table beat of a previous-field record
+    address, _ = case.record("prev", 1, 0, 2)
+    case.read_errors.append(address)
+
+    # table beat of a velocity record
+    address, _ = case.record("vel", 0, 1, 3)
+    case.read_errors.append(address)
+
+    # middle data beat of a velocity record
+    address, beats = case.record("vel", 1, 1, 1)
+    case.read_errors.append(address + (len(beats) // 2) * model.BEAT_BYTES)
+    case.expected_status = model.RD_ERR
+    return case
+
+
 CASES = {
     "coefs_2x2": case_coefs_2x2,
+    "rd_tables": case_rd_tables,
 }
 
 

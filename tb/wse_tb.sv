@@ -878,6 +878,11 @@ module wse_tb;
 
     // Add a clean job with coefficients of every length, which the twelve runs leave no room for
     run_case("coefs_2x2");
+
+    // Add SLVERR on the tables of a previous-field and a velocity record, which the
+    // errors case leaves out
+    mem.error_response = 2'b10;
+    run_case("rd_tables");
   endtask
 
   // Choose the run
