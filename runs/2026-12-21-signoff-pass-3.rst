@@ -143,3 +143,35 @@ sign-off took 42 minutes at ``-j 14`` and the own checks 60 minutes, of
 which 13 in the two flat timing sessions, which ran side by side, and
 most of the rest (from 23:30 to about 00:15) in the power check's
 simulations and analysis. The whole ``make signoff`` took 2 hours 11 minutes.
+
+After the run: a case of read errors on previous-field and velocity tables
+--------------------------------------------------------------------------
+
+A draw of the top's mutants with ``--seed 2`` in the second pass had
+pointed out that no case fails a previous-field or velocity table beat.
+The case ``rd_tables`` (tables of previous-field record (1, 0, 2) and
+velocity record (0, 1, 3), and a data beat of velocity record (1, 1, 1))
+now ends the ``decerr`` run. With it, ``signoff run --only
+bench,coverage,mutants,gatesim`` was run again at both levels on the
+final layouts of this pass, each with its own output folder:
+
+====================== ============================ ============================
+check                  wse_part (``-j 5``)          wse_top (``-j 10``)
+====================== ============================ ============================
+bench                  PASS, 15 of 15               PASS, 16 of 16
+coverage               PASS                         PASS
+mutants                PASS, 28 of 30, 18 of 20     OPEN, 25 of 30, 18 of 20
+gatesim                PASS, 24 of 24               PASS, 24 of 24
+====================== ============================ ============================
+
+The top's ``--seed 2`` draw (``signoff run --only mutants --seed 2 -j
+14``) catches 24 of 30, as it did before the case. Its survivors are a bit
+of the write linger count's reset value, a slot's clock-gate enable in an
+unpacker's descriptor queue, bit 4 of a line's use count in the write
+combining buffer, bit 4 of the rate controller's credit, a carry of bit 6
+in a lane's accumulator tree, the read manager's busy term of one stream,
+the return buffer's empty term and a reset term of ``lower_sent`` in a
+brick buffer. No survivor lies in the read-error paths, and the two
+mutants that the ``decerr`` run catches fail already in ``coefs_2x2``, so
+the new case catches no mutant that the draw holds. None of these
+survivors was answered with a test here.
