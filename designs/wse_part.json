@@ -64,6 +64,7 @@
     "data": [
       "tests/cases/coefs_2x2",
       "tests/cases/errors",
+      "tests/cases/rate_burst",
       "tests/cases/rd_tables",
       "tests/cases/part",
       "tests/cases/tiles_1x1",

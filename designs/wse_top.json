@@ -76,6 +76,7 @@
     "data": [
       "tests/cases/coefs_2x2",
       "tests/cases/errors",
+      "tests/cases/rate_burst",
       "tests/cases/rd_tables",
       "tests/cases/tiles_1x1",
       "tests/cases/tiles_1x2",

@@ -90,9 +90,43 @@ def case_rd_tables():
     return case
 
 
+def case_rate_burst():
+    # Three planes of zeros and then three of rough data, stored at their needed widths.
+    # The credit reaches its clamp over the zero planes, so the first rough blocks that
+    # need 16 bits take the cap at a full credit, and the credit that is left decides the
+    # widths of the blocks after them.
+    case = gen_cases.Case("rate_burst", 1101, 2, 2, 6, scale=150, vel_scale=0, budget=96,
+                          image_base=0x0E00_0000)
+    settings = case.settings
+    rough_current = gen_cases.random_field(11011, -32768, 32767)
+    rough_previous = gen_cases.random_field(11012, -32768, 32767)
+
+    def current(x, y, z):
+        return 0 if z < 3 else rough_current(x, y, z)
+
+    def previous(x, y, z):
+        return 0 if z < 3 else rough_previous(x, y, z)
+
+    def velocity(x, y, z):
+        return 0
+
+    case.records = {
+        "cur": gen_cases.encode_field(settings, settings.cur_base, current, settings.scale,
+                                      None, case.rng),
+        "prev": gen_cases.encode_field(settings, settings.prev_base, previous, settings.scale,
+                                       None, case.rng),
+        "vel": gen_cases.encode_field(settings, settings.vel_base, velocity, settings.vel_scale,
+                                      None, case.rng),
+    }
+    for records in case.records.values():
+        gen_cases.write_records(case.image, settings, records)
+    return case
+
+
 CASES = {
     "coefs_2x2": case_coefs_2x2,
     "rd_tables": case_rd_tables,
+    "rate_burst": case_rate_burst,
 }
 
 

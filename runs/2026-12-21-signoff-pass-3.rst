@@ -173,5 +173,28 @@ in a lane's accumulator tree, the read manager's busy term of one stream,
 the return buffer's empty term and a reset term of ``lower_sent`` in a
 brick buffer. No survivor lies in the read-error paths, and the two
 mutants that the ``decerr`` run catches fail already in ``coefs_2x2``, so
-the new case catches no mutant that the draw holds. None of these
-survivors was answered with a test here.
+the new case catches no mutant that the draw holds.
+
+A case for the rate controller
+------------------------------
+
+The survivor in the rate controller (``wse_rate.v`` line 43, bit 4 of the
+credit stuck at 1 where a block takes the cap of 16 at a full credit) is
+reachable only when the credit sits at its clamp and a block then needs 16
+bits; no case did that. In the reference model with the same change to its
+rate controller, a case of three zero planes and three rough ones
+(``rate_burst``, budget 96, inputs stored at their needed widths) meets
+the condition once and gives 16 different output beats. The ``width16``
+run now runs it after ``width16``; the RTL passes it. With it, the top's
+``--seed 2`` draw (``-j 8``) catches 25 of 30, the rate controller's
+mutant in the ``width16`` run. ``signoff run --only
+bench,coverage,mutants,gatesim`` at both levels again gave the figures of
+the table above (the top 25 of 30 on the default draw, gatesim 24 of 24 at
+both levels).
+
+The other seven survivors of that draw were not answered with a test. Two
+are clock-gate enables (the linger count's reset value and a descriptor
+slot's gate in an unpacker), one halves the rate of writes into one region
+of the write combining buffer without changing its data, and the carry in
+a lane's accumulator, the read manager's busy term, the return buffer's
+empty term and the brick buffer's reset term were not analysed.

@@ -864,6 +864,13 @@ module wse_tb;
     clear_irq();
   endtask
 
+  // Full-width blocks, then the rate controller's credit taken from its clamp by a burst
+  // of rough blocks
+  task automatic test_width16();
+    run_case("width16");
+    run_case("rate_burst");
+  endtask
+
   // Long latencies and random stalls
   task automatic test_stalls();
     mem.configure(40, 300, 10, 150, 40, 50, 50, 50, 40, 1'b1);
@@ -902,7 +909,7 @@ module wse_tb;
       "tiles_1x1": run_case("tiles_1x1");
       "tiles_1x2": run_case("tiles_1x2");
       "tiles_3x3": run_case("tiles_3x3");
-      "width16":   run_case("width16");
+      "width16":   test_width16();
       "errors":    run_case("errors");
       "wr_error":  run_case("wr_error");
       "reset_clk": test_reset_clk();
