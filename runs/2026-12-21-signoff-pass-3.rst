@@ -192,9 +192,11 @@ bench,coverage,mutants,gatesim`` at both levels again gave the figures of
 the table above (the top 25 of 30 on the default draw, gatesim 24 of 24 at
 both levels).
 
-The other seven survivors of that draw were not answered with a test. Two
-are clock-gate enables (the linger count's reset value and a descriptor
-slot's gate in an unpacker), one halves the rate of writes into one region
-of the write combining buffer without changing its data, and the carry in
-a lane's accumulator, the read manager's busy term, the return buffer's
-empty term and the brick buffer's reset term were not analysed.
+The other seven survivors of that draw were not answered with a test. From
+the RTL alone (no simulation of them was made here): two are clock-gate
+enables (the linger count's reset value and a descriptor slot's gate in an
+unpacker), and one flips bit 4 of every region's use count in each cycle,
+so that the packer finds room in the write combining buffer only every
+other cycle and its data stay as they are. The carry in a lane's
+accumulator, the read manager's busy term, the return buffer's empty term
+and the brick buffer's reset term were not analysed.
