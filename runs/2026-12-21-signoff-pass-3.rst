@@ -193,9 +193,12 @@ the table above (the top 25 of 30 on the default draw, gatesim 24 of 24 at
 both levels).
 
 The other seven survivors of that draw were not answered with a test. From
-the RTL alone (no simulation of them was made here): two are clock-gate
-enables (the linger count's reset value and a descriptor slot's gate in an
-unpacker), and one flips bit 4 of every region's use count in each cycle,
+the RTL alone (no simulation of them was made here): one shortens the
+write side's clock-gate linger after reset; one stops the clock gate of
+slot 10 in the previous-field unpacker's descriptor queue, so that the slot
+is never loaded and its one bit (the record's read error) stays at its
+power-up value, which no case was seen to expose and which was not traced
+further; and one flips bit 4 of every region's use count in each cycle,
 so that the packer finds room in the write combining buffer only every
 other cycle and its data stay as they are. The carry in a lane's
 accumulator, the read manager's busy term, the return buffer's empty term
