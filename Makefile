@@ -212,7 +212,8 @@ signoff:
 	  || failed="$$failed, signoff wse_top"; \
 	$(MAKE) --no-print-directory own-checks $(OWN_CHECK_STAGES) || failed="$$failed, own checks"; \
 	if [ -n "$$failed" ]; then echo "FAIL signoff: $${failed#, }"; exit 1; fi; \
-	echo "PASS signoff: every level and every own check"
+	echo "signoff: every step ran to its end and every own check passed;" \
+	  "only a level whose SIGNOFF line above says PASS is signed off"
 
 clean-level:
 	rm -rf $(OUT)
