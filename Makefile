@@ -137,6 +137,9 @@ place: $(OUT)/3_place.odb
 # clock port's driver is not counted into every arc, and with scan_en left free, so that the top sees the
 # scan arcs in shift mode. test_mode stays low, which keeps the clock gates' test paths out of the views.
 VIEWS = $(OUT)/views
+# A level's own views at a corner read its macros' views at that corner, where a macro has one for each
+# corner (the partition's at the top); a macro with one typical view keeps it.
+corner_macro_libs = $$(echo "$(MACRO_LIBS)" | sed "s/_ss\.lib/_$(1).lib/g")
 VIEW_CORNERS = ss tt ff
 VIEW_SDC_DROPS = set_driving_cell case_analysis.*scan_en
 $(OUT)/.views.sum: $(OUT)/3_place.odb FORCE
@@ -149,7 +152,7 @@ $(VIEWS)/$(DESIGN)_ss.lib: $(OUT)/.views.sum
 	for corner in $(VIEW_CORNERS); do \
 	  CORNER=$$(echo $$corner | tr a-z A-Z); \
 	  VIEW_CORNER=$$corner VIEWS_DIR=$(VIEWS) LIB_FILES="$(foreach vt,$(CELL_VTS),$(foreach group,$(CELL_GROUPS),\
-	    $(LIB_DIR)/asap7sc7p5t_$(subst %,$(vt)_$${CORNER}_nldm,$(group)))) $(MACRO_LIBS)" \
+	    $(LIB_DIR)/asap7sc7p5t_$(subst %,$(vt)_$${CORNER}_nldm,$(group)))) $(call corner_macro_libs,$$corner)" \
 	    $(RUN_LAYOUT) -log $(LOGS)/views_$$corner.log flow/views.tcl > /dev/null || exit 1; \
 	done
 
@@ -201,7 +204,7 @@ signoff-level-%: FORCE
 	  > $(BUILD)/signoff/$*.log 2>&1; status=$$?; tail -1 $(BUILD)/signoff/$*.log; exit $$status
 
 signoff-top-layout: FORCE
-	$(MAKE) LEVEL=wse_top gds route-picture
+	$(MAKE) LEVEL=wse_top gds final-views route-picture
 
 signoff:
 	$(MAKE) LEVEL=wse_part gds final-views route-picture

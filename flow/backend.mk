@@ -124,7 +124,7 @@ $(VIEWS)/$(DESIGN)_final.stamp: $(OUT)/.final_views.sum
 	grep -v $(foreach command,$(VIEW_SDC_DROPS),-e '$(command)') $(FUNC_SDC) > $(VIEWS)/$(DESIGN)_views.sdc
 	for corner in $(VIEW_CORNERS); do \
 	  VIEW_CORNER=$$corner VIEWS_DIR=$(VIEWS) \
-	    LIB_FILES="$(call corner_libs,$$(echo $$corner | tr a-z A-Z)) $(MACRO_LIBS)" \
+	    LIB_FILES="$(call corner_libs,$$(echo $$corner | tr a-z A-Z)) $(call corner_macro_libs,$$corner)" \
 	    $(RUN_LAYOUT) -log $(LOGS)/final_views_$$corner.log flow/partition_views.tcl > /dev/null || exit 1; \
 	done
 	touch $@

@@ -203,3 +203,19 @@ so that the packer finds room in the write combining buffer only every
 other cycle and its data stay as they are. The carry in a lane's
 accumulator, the read manager's busy term, the return buffer's empty term
 and the brick buffer's reset term were not analysed.
+
+The top's views
+---------------
+
+``make LEVEL=wse_top final-views`` then wrote the top's views for
+integration from its final layout of this pass: the LEF, the netlist and a
+Liberty view at each of SS, TT and FF, each corner in a session of its own
+that reads the partition's view of the same corner (the view rules had
+read the partition's SS view at every corner; they now take each macro's
+view of the session's corner where it has one). It took about a minute and a
+half, including the top's placement views that the rule starts from. Each
+session gave two warnings: the timing model leaves out the path exceptions
+with ``-through`` or ``-to``, so it may be tighter than the layout, and the
+partitions' tied ``cfg_part_index`` pins may make gates switch together in
+a way that the model does not show. The views were not read back or
+checked by any tool here.
