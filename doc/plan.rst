@@ -420,6 +420,51 @@ serves both directions, so eight points a cycle on a shared channel needs a
 budget of about 5 bits. The testbench's memory serves R and W each at up to
 one beat a cycle, as the AXI4 link allows.
 
+Size
+~~~~
+
+The requirements estimate about 28,000 cells for the partition and 20,000
+for the top. Those were estimates. The first synthesis at full function
+with ``LANES = 2``, repeated on the frozen RTL, gives 79,174 cells and
+18,825 registers in the partition, and 69,588 cells and 26,551 registers
+in the top's own logic (partitions and SRAMs counted as one cell each).
+The design is neither padded nor cut to reach a count, so the planned
+sizes follow that synthesis: 80,000 cells for the partition and 70,000 for
+the top. The size check of the sign-off allows 1.5 times these.
+
+Registers cost about three cells each on ASAP7 (a flop with an inverted
+output only, an inverter and an enable multiplexer), so the register count
+sets most of each level's size. The registers of the synthesized netlists
+are spread as follows.
+
+=============================== ========= ==================================
+unit                            registers what they hold
+=============================== ========= ==================================
+brick buffer (``u_brick``)      5,898     sweep, z and y chains, previous,
+                                          velocity and centre words
+input queues (``u_in``)         5,194     two 8-token queues of 273 and
+                                          272 bits, credits
+encoder (``u_encode``)          4,446     ten block slots (2,780), line
+                                          buffer and record-order hold
+two lanes                       2,105     multiplier pipelines
+aligner (``u_align``)           895       aligned block and scale stages
+partition's own registers       287       port registers, settings
+packer (``u_pack``)             10,697    four output queues of six
+                                          269-bit tokens (7,576), open
+                                          records (1,024), width tables
+unpackers (three)               5,886     width tables, offsets, windows
+read manager and return buffer  4,677     stream state, reorder slots
+write side (``u_wcb``,          3,226     queue of each region, held
+``u_wr_mgr``)                             bursts, addresses
+control, dispatch, the rest     2,065     settings, status, credits
+=============================== ========= ==================================
+
+The first six rows are the partition's, the rest the top's. The
+combinational logic beside them is mostly the lanes' multipliers: a
+synthesis with ``LANES = 1`` was 6,355 cells smaller. The register figures
+come from the synthesized netlists of commit ``2d432c5``, counting flops
+by their hierarchical names.
+
 Floorplan
 ---------
 
@@ -428,6 +473,11 @@ utilizations of the specification, 54% in the partition and 52% at the
 top. Utilization is instance area (standard cells and SRAMs) over the core.
 At the top the partitions' outlines are taken out of the core, so the top's
 die and core are given explicitly rather than by a utilization.
+
+The outlines were fixed at RTL freeze, at the die areas that these
+utilizations gave then: 40,733.8 um2 for the partition and 206,523 um2 for
+the top. Every later layout keeps them, and the sign-off holds each level's
+die area to at most 40,740 and 206,530 um2.
 
 Partition
 ~~~~~~~~~
