@@ -188,11 +188,12 @@ check-floorplan-fails: $(BUILD)/wse_part/1_synth.v
 # Sign-off
 # Every level is built to GDS, the partition first with its final views. The partition's whole sign-off run
 # then goes side by side with the top's layout, and the top's run follows; the project's own checks come last,
-# on the final netlists. Every step runs even after a failure, and the target fails if any did. Pass
-# SIGNOFF_FLAGS=--record to renew runs/signoff.csv. The cores are pinned: the partition's run takes
-# SIGNOFF_CORES beside the layout's THREADS, and the top's run takes SIGNOFF_TOP_CORES alone.
+# on the final netlists. Every step runs even after a failure, and the target fails if any did. Each level
+# is judged at the release bars and its figures are written to runs/signoff.csv. The cores are pinned: the
+# partition's run takes SIGNOFF_CORES beside the layout's THREADS, and the top's run takes SIGNOFF_TOP_CORES
+# alone.
 SIGNOFF_LEVELS = wse_part wse_top
-SIGNOFF_FLAGS ?=
+SIGNOFF_FLAGS ?= --release --record
 SIGNOFF_CORES = 10
 SIGNOFF_TOP_CORES = 14
 OWN_CHECK_STAGES = RESET_STAGE=6_final SCAN_STAGE=6_final SPARE_STAGE=6_final POWER_STAGE=6_final
@@ -214,6 +215,7 @@ signoff:
 	$(MAKE) --no-print-directory SIGNOFF_CORES=$(SIGNOFF_TOP_CORES) signoff-level-wse_top \
 	  || failed="$$failed, signoff wse_top"; \
 	$(MAKE) --no-print-directory own-checks $(OWN_CHECK_STAGES) || failed="$$failed, own checks"; \
+	for level in $(SIGNOFF_LEVELS); do tail -1 $(BUILD)/signoff/$$level.log; done; \
 	if [ -n "$$failed" ]; then echo "FAIL signoff: $${failed#, }"; exit 1; fi; \
 	echo "signoff: every step ran to its end and every own check passed;" \
 	  "only a level whose SIGNOFF line above says PASS is signed off"
