@@ -113,7 +113,7 @@ def token_line(header, mantissas):
 
 class PartCase:
     def __init__(self, name, seed, part_index, tiles_x, tiles_y, nz, scale, vel_scale,
-                 coefficients, amplitude, velocity):
+                 coefficients, amplitude, velocity, edge_fraction=0.5):
         self.name = name
         self.rng = random.Random(seed)
         self.part_index = part_index
@@ -130,7 +130,7 @@ class PartCase:
         # Put the edge blocks into the previous field, which reaches g without the Laplacian's saturation
         self.blocks = {
             "cur": field_blocks(self.rng, self.settings, current, scale, 0.03, 0.0),
-            "prev": field_blocks(self.rng, self.settings, previous, scale, 0.03, 0.5),
+            "prev": field_blocks(self.rng, self.settings, previous, scale, 0.03, edge_fraction),
             "vel": field_blocks(self.rng, self.settings, speed, vel_scale, 0.03, 0.0),
         }
 
@@ -279,7 +279,15 @@ def case_signs():
                     coefficients=coefficients, amplitude=500, velocity=(0.03, 0.2))
 
 
+def case_load():
+    # the top's workload field at one partition: two groups of 16 planes, reset coefficients
+    return PartCase("load", 872, 0, 4, 2, 16, scale=140, vel_scale=128,
+                    coefficients=model.RESET_COEFFICIENTS, amplitude=30000, velocity=(0.1, 0.2),
+                    edge_fraction=0.0)
+
+
 CASES = {
+    "load": case_load,
     "walk": case_walk,
     "deep": case_deep,
     "ring": case_ring,

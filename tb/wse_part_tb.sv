@@ -2,9 +2,9 @@
 
 module wse_part_tb;
 
-  localparam CUR_MAX = 4096;
-  localparam AUX_MAX = 2048;
-  localparam OUT_MAX = 1024;
+  localparam CUR_MAX = 8192;
+  localparam AUX_MAX = 4096;
+  localparam OUT_MAX = 2048;
   localparam PLANE_TOKENS = 192;
   localparam AUX_PLANE_TOKENS = 72;
   localparam INPUT_CREDITS = 8;
@@ -140,6 +140,9 @@ module wse_part_tb;
   longint       start_cycle;
   longint       last_out_cycle;
   longint       last_credit_cycle;
+  longint       first_plane_end_cycle;
+  real          first_plane_end_ns;
+  real          last_out_ns;
   int           starve_cycles;
   int           starve_in_stall;
   int           bad_keep_token = -1;
@@ -319,6 +322,11 @@ module wse_part_tb;
         out_outstanding++;
         credit_owed++;
         last_out_cycle = cycle;
+        last_out_ns = $realtime;
+        if (out_seen == 35) begin
+          first_plane_end_cycle = cycle;
+          first_plane_end_ns = $realtime;
+        end
         if (out_outstanding > OUTPUT_CREDITS)
           fail($sformatf("output token with %0d already outstanding, beyond the %0d credits",
                          out_outstanding - 1, OUTPUT_CREDITS));
@@ -456,6 +464,23 @@ module wse_part_tb;
       note($sformatf("sts_error %0d cycles after %s", waited, what));
   endtask
 
+  // Run the job at full rate and report its throughput
+  // The window starts at the last token of the first plane, so that filling the brick buffer stays out of it.
+  task automatic test_workload();
+    longint window;
+    run_job(case_name);
+    window = last_out_cycle - first_plane_end_cycle;
+    if (out_count <= 36 || window <= 0) begin
+      fail($sformatf("workload: case %s has no output after its first plane", case_name));
+      return;
+    end
+    $display("FIGURE points_per_kcycle %0d", (16 * (out_count - 36) * 1000) / window);
+    $display("FIGURE cycles %0d", last_out_cycle - start_cycle);
+    $display("FIGURE starve_cycles %0d", starve_cycles);
+    $display("FIGURE load_start_ns %0d", longint'(first_plane_end_ns));
+    $display("FIGURE load_end_ns %0d", longint'(last_out_ns));
+  endtask
+
   // Faults at the ports
   task automatic test_errors();
     int waited;
@@ -591,7 +616,13 @@ module wse_part_tb;
     if (!$value$plusargs("test=%s", test))
       test = "job";
     if (!$value$plusargs("case=%s", case_name))
-      case_name = "walk";
+      case_name = test == "workload" ? "load" : "walk";
+
+    // Hold nothing back in the workload
+    if (test == "workload") begin
+      gap_pct = 0;
+      credit_delay_max = 0;
+    end
     void'($value$plusargs("seed=%d", seed));
     void'($value$plusargs("cases=%s", cases_root));
     void'($value$plusargs("gap_pct=%d", gap_pct));
@@ -604,8 +635,9 @@ module wse_part_tb;
     load_case(case_name);
     apply_reset();
     case (test)
-      "job":    run_job(case_name, 1'b1);
-      "errors": test_errors();
+      "job":      run_job(case_name, 1'b1);
+      "workload": test_workload();
+      "errors":   test_errors();
       default:  fail($sformatf("unknown test %s", test));
     endcase
 
