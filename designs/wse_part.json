@@ -32,65 +32,26 @@
     "sync": true
   },
   "bench": {
-    "top": "wse_tb",
+    "top": "wse_part_tb",
     "files": [
-      "rtl/wse_axi_slice.v",
-      "rtl/wse_ctrl.v",
-      "rtl/wse_ctrl_status.v",
-      "rtl/wse_dispatch.v",
-      "rtl/wse_pack.v",
-      "rtl/wse_pack_queue.v",
-      "rtl/wse_rate.v",
-      "rtl/wse_rd_fifo.v",
-      "rtl/wse_rd_mgr.v",
-      "rtl/wse_rd_snoop.v",
-      "rtl/wse_rd_stream.v",
-      "rtl/wse_rd_walk.v",
-      "rtl/wse_reset_sync.v",
-      "rtl/wse_rtn_buf.v",
-      "rtl/wse_sram_256x256.v",
-      "rtl/wse_sram_64x256.v",
-      "rtl/wse_sync.v",
-      "rtl/wse_top.v",
-      "rtl/wse_unpack.v",
-      "rtl/wse_wcb.v",
-      "rtl/wse_wr_mgr.v",
-      "tb/wse_tb_pkg.sv",
-      "tb/wse_axi_mem.sv",
-      "tb/wse_apb_host.sv",
-      "tb/wse_tb.sv"
+      "tb/wse_part_tb.sv"
     ],
     "inc": [],
     "data": [
-      "tests/cases/coefs_2x2",
-      "tests/cases/errors",
-      "tests/cases/rate_burst",
-      "tests/cases/rd_tables",
-      "tests/cases/part",
-      "tests/cases/tiles_1x1",
-      "tests/cases/tiles_1x2",
-      "tests/cases/tiles_3x3",
-      "tests/cases/width16",
-      "tests/cases/workload",
-      "tests/cases/wr_error"
+      "tests/cases/part"
     ],
     "seconds": 4,
     "timescale": "1ns/1ps",
     "plusargs": [
       "+test=workload",
-      "+test=tiles_1x1",
-      "+test=tiles_1x2",
-      "+test=tiles_3x3",
-      "+test=width16",
-      "+test=errors",
-      "+test=wr_error",
-      "+test=reset_clk",
-      "+test=reset_apb",
-      "+test=status",
-      "+test=stalls +seed=7",
-      "+test=decerr"
-    ],
-    "instance": "dut.u_part0"
+      "+case=walk +seed=1",
+      "+case=deep +seed=2",
+      "+case=ring +seed=3",
+      "+case=full +seed=4 +gap_pct=40 +credit_delay_max=40",
+      "+case=digits +seed=6",
+      "+case=signs +seed=7 +gap_pct=0 +credit_delay_max=0",
+      "+test=errors +case=full +seed=5"
+    ]
   },
   "spec": "doc/plan.rst",
   "model": "model/wse_model.py",

@@ -56,12 +56,3 @@ input_ns = [0.0, 4.0]
 output_ns = [0.0, 4.0]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 4.0
-
-# Bench of the partition's own ports
-[[extra_bench]]
-top = "wse_part_tb"
-files = ["tb/wse_part_tb.sv"]
-timescale = "1ns/1ps"
-plusargs = ["+case=walk +seed=1", "+case=deep +seed=2", "+case=ring +seed=3",
-            "+case=full +seed=4 +gap_pct=40 +credit_delay_max=40", "+case=digits +seed=6",
-            "+case=signs +seed=7 +gap_pct=0 +credit_delay_max=0", "+test=errors +case=full +seed=5"]
