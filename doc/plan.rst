@@ -580,6 +580,53 @@ than its own clock arrival plus a clock to output of at least 20 ps at the
 fast corner, so the partition needs only its pin buffer to meet the 8 ps
 hold uncertainty.
 
+Verification
+------------
+
+Each level is signed off with a testbench of its own ports, which the
+sign-off configuration names as the level's design testbench.
+
+============ ===================== ===========================================
+level        design testbench      stimulus and checks
+============ ===================== ===========================================
+``wse_top``  ``tb/wse_tb.sv``      APB requester and AXI4 memory; every
+                                   written byte against the reference model,
+                                   the AXI rules, STATUS and the interrupt
+``wse_part`` ``tb/wse_part_tb.sv`` ``cur_`` and ``aux_`` tokens under credit,
+                                   output credits returned late; every output
+                                   token against the reference model, the
+                                   credits and the ``sts_`` outputs in every
+                                   cycle
+============ ===================== ===========================================
+
+The partition is not signed off through the engine's testbench, because the
+top shows only part of what the partition's ports carry. It leaves
+``sts_error`` unconnected, uses ``sts_busy`` only in the enable of the write
+side's clock gate, and never sends a stray token, a plane with a wrong token
+count or a token without a credit. A fault in the partition's error
+detection or busy flag therefore changes a partition port but no engine
+port. The port testbench drives those faults and checks every output in
+every cycle. The engine's testbench still simulates all four partitions as
+RTL in the top's sign-off, so the partition is exercised at both levels.
+
+At a release only the design testbench counts. It must catch 26 of the 30
+mutants drawn over all modules and 14 of the 20 drawn in control logic, and
+cover 90% of the lines and branches, in at most twelve runs that take under
+40 s together.
+
+Each testbench has one workload run, whose figures are recorded and whose
+switching activity gives the level's power. The engine's runs the
+``workload`` case (4 x 2 tiles, 16 planes) at a read latency of 32 cycles.
+The partition's runs the same field at partition 0, two groups of 16
+planes, at the partition's full rate: a token on each input whenever a
+credit allows, and every output credit returned in the next cycle. It
+must then reach 2 points a cycle (576 points a group-plane of 288 cycles).
+Its power window starts at the last output token of the first plane, so
+that the brick buffer's first fill stays out of it, and ends at the last
+output token. The partition's power in its own sign-off is that of this
+window. The engine's power counts each partition copy with its activity in
+the engine's workload.
+
 RTL freeze
 ----------
 
