@@ -12,6 +12,7 @@ module wse_part_tb;
   localparam STALL_TOKEN = 480;
   localparam STALL_CYCLES = 1200;
   localparam BUSY_TAIL = 4;
+  localparam MIN_POINTS_PER_KCYCLE = 1980;
 
   // Settings words
   localparam SET_PART_INDEX = 0;
@@ -468,13 +469,17 @@ module wse_part_tb;
   // The window starts at the last token of the first plane, so that filling the brick buffer stays out of it.
   task automatic test_workload();
     longint window;
+    longint rate;
     run_job(case_name);
     window = last_out_cycle - first_plane_end_cycle;
     if (out_count <= 36 || window <= 0) begin
       fail($sformatf("workload: case %s has no output after its first plane", case_name));
       return;
     end
-    $display("FIGURE points_per_kcycle %0d", (16 * (out_count - 36) * 1000) / window);
+    rate = (16 * (out_count - 36) * 1000) / window;
+    if (rate < MIN_POINTS_PER_KCYCLE)
+      fail($sformatf("workload: %0d points a kcycle, below %0d", rate, MIN_POINTS_PER_KCYCLE));
+    $display("FIGURE points_per_kcycle %0d", rate);
     $display("FIGURE cycles %0d", last_out_cycle - start_cycle);
     $display("FIGURE starve_cycles %0d", starve_cycles);
     $display("FIGURE load_start_ns %0d", longint'(first_plane_end_ns));
