@@ -620,7 +620,8 @@ switching activity gives the level's power. The engine's runs the
 The partition's runs the same field at partition 0, two groups of 16
 planes, at the partition's full rate: a token on each input whenever a
 credit allows, and every output credit returned in the next cycle. It
-must then reach 2 points a cycle (576 points a group-plane of 288 cycles).
+must then reach 2 points a cycle (576 points a group-plane of 288 cycles),
+and the run fails below 1,980 points a kcycle.
 Its power window starts at the last output token of the first plane, so
 that the brick buffer's first fill stays out of it, and ends at the last
 output token. The partition's power in its own sign-off is that of this
