@@ -617,12 +617,12 @@ cover 90% of the lines and branches, in at most twelve runs that take under
 Each testbench has one workload run, whose figures are recorded and whose
 switching activity gives the level's power. The engine's runs the
 ``workload`` case (4 x 2 tiles, 16 planes) at a read latency of 32 cycles.
-The partition's runs the same field at partition 0, two groups of 16
-planes, at the partition's full rate: a token on each input whenever a
-credit allows, and every output credit returned in the next cycle. It
-must then reach 2 points a cycle (576 points a group-plane of 288 cycles),
-and the run fails below 1,980 points a kcycle.
-Its power window starts at the last output token of the first plane, so
+The partition's runs a job of the same size, scales and coefficients at
+partition 0, two groups of 16 planes, at the partition's full rate: a
+token on each input whenever a credit allows, and every output credit
+returned in the next cycle. It must then reach 2 points a cycle (576
+points a group-plane of 288 cycles), and the run fails below 1,980 points
+a kcycle. Its power window starts at the last output token of the first plane, so
 that the brick buffer's first fill stays out of it, and ends at the last
 output token. The partition's power in its own sign-off is that of this
 window. The engine's power counts each partition copy with its activity in

@@ -280,7 +280,7 @@ def case_signs():
 
 
 def case_load():
-    # the top's workload field at one partition: two groups of 16 planes, reset coefficients
+    # the size, scales and coefficients of the engine's workload, two groups computed
     return PartCase("load", 872, 0, 4, 2, 16, scale=140, vel_scale=128,
                     coefficients=model.RESET_COEFFICIENTS, amplitude=30000, velocity=(0.1, 0.2),
                     edge_fraction=0.0)

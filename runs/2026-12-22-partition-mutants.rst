@@ -39,9 +39,9 @@ Fix
 
 The port testbench is now the partition's design testbench
 (``designs/wse_part.json``), and the extra-bench entry is removed. It
-gained a run ``test=workload``: the case ``load`` (partition 0 of the
-engine workload's 4 x 2 tiles, 16 planes, reset coefficients, two groups
-computed) at full rate, with no input gaps and every output credit
+gained a run ``test=workload``: the case ``load`` (partition 0 of a job
+of the engine workload's size, scales and coefficients, 4 x 2 tiles of 16
+planes, two groups computed) at full rate, with no input gaps and every output credit
 returned in the next cycle. It prints ``points_per_kcycle``, ``cycles``,
 ``starve_cycles`` and the power window ``load_start_ns`` and
 ``load_end_ns``, which ``[power]`` already names. The testbench has eight
