@@ -44,7 +44,9 @@ of the engine workload's size, scales and coefficients, 4 x 2 tiles of 16
 planes, two groups computed) at full rate, with no input gaps and every output credit
 returned in the next cycle. It prints ``points_per_kcycle``, ``cycles``,
 ``starve_cycles`` and the power window ``load_start_ns`` and
-``load_end_ns``, which ``[power]`` already names. The testbench has eight
+``load_end_ns``, which ``[power]`` already names, and fails below 1,980
+points a kcycle (with 50% input gaps it gave 1,554 and failed, and with
+output credits held back 1,974 and failed). The testbench has eight
 runs, and they take about 0.5 s together in Verilator (0.15 s for the
 workload).
 
@@ -58,9 +60,10 @@ workload).
 
 With no extra bench left, these counts are the ones that a release
 applies. The same command with ``lock`` added, CI's function checks, was
-run again on the committed testbench (``build/so_h1_final``, 542 s) and
-gave the same verdict for every mutant, the same coverage and the same
-figures.
+run again on the committed testbench before the throughput check
+(``build/so_h1_final``, 542 s) and after it (``build/so_h1_final2``, 479
+s). Both gave the same verdict for every mutant, the same coverage and the
+same figures.
 
 ============================== ================== ==================
 figure (design testbench)      engine's testbench port testbench
@@ -131,15 +134,18 @@ Other effects
 -------------
 
 ``signoff run signoff/wse_part.toml --only design,bench,gatesim -j 4``
-(``build/so_h1_gs``) passed: 16 of 16 items, every run on the synthesized
-and the final netlist from three random starts and from all ones, in 383 s.
+passed before the throughput check (``build/so_h1_gs``, 383 s) and after
+it (``build/so_h1_gs2``, 288 s): 16 of 16 items, every run on the
+synthesized and the final netlist from three random starts and from all
+ones.
 
 The partition's recorded figures change with the testbench. The
 ``bench_`` figures are now those of the partition at full rate
 (``bench_points_per_kcycle`` 2,000 in place of the engine's 7,846, and
 the read, write and idle figures are no longer printed), and
 ``power_mw`` is taken over the new load window. ``signoff run signoff/wse_part.toml
---only design,bench,power -j 4`` (``build/so_h1_pw``) passed and gave the
+--only design,bench,power -j 4`` (``build/so_h1_pw``, before the
+throughput check, which changes no activity) passed and gave the
 partition's power over the new window:
 
 ==================== ==================== ====================
