@@ -137,7 +137,13 @@ def main():
     parser.add_argument("--out", default="build/checks/flat")
     parser.add_argument("--threads", type=int, default=4, help="threads of all sessions together")
     parser.add_argument("--timeout", type=float, default=3600, help="seconds for each session")
+    parser.add_argument("--ff-setup", action="store_true", help="time setup at FF as well as hold")
+    parser.add_argument("--corners", default=" ".join(SESSIONS), help="corners to time, separated by spaces")
     arguments = parser.parse_args()
+    if arguments.ff_setup:
+        SESSIONS["ff"] = ("setup", "hold")
+    for corner in set(SESSIONS) - set(arguments.corners.split()):
+        del SESSIONS[corner]
 
     print(f"flat check: timing {arguments.top_netlist} with {arguments.part_netlist} in "
           f"{', '.join(PARTITIONS)}", flush=True)
