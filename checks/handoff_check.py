@@ -1,0 +1,173 @@
+#!/usr/bin/env python3
+"""Read-back of the hand-off views"""
+import argparse
+import concurrent.futures
+import os
+import re
+import subprocess
+import sys
+import time
+
+SCRIPT = "checks/handoff_read.tcl"
+LEVELS = ("wse_part", "wse_top")
+CORNERS = ("ss", "tt", "ff")
+MODES = ("func", "shift")
+PARTITION = "wse_part"
+
+# Warnings that every session gives: arcs of the kit's Liberty, and the filler, decap and tap cells, which have
+# a LEF view alone
+EXPECTED_WARNINGS = (re.compile(r"^\[WARNING STA-1212\] .* timing group from output port\.$"),
+                     re.compile(r"^\[WARNING ORD-2011\] LEF master (FILLER|DECAP|TAPCELL)\w* has no liberty cell\.$"))
+
+# A name in the constraints or parasitics that matches nothing in the netlist
+NOT_FOUND = re.compile(r"^\[WARNING STA-\d+\] .*not found")
+
+FIGURES = ("unannotated_nets", "partially_annotated_nets", "unloaded_drivers", "netlist_ports", "abstract_ports",
+           "abstract_missing_ports", "abstract_wrong_directions", "abstract_extra_ports", "timing_ports",
+           "timing_missing_ports", "timing_wrong_directions", "timing_extra_ports", "setup_wns_ps", "hold_wns_ps",
+           "setup_failing", "hold_failing")
+MUST_BE_ZERO = ("unannotated_nets", "partially_annotated_nets", "abstract_missing_ports", "abstract_wrong_directions",
+                "abstract_extra_ports", "timing_missing_ports", "timing_wrong_directions", "timing_extra_ports")
+
+
+def session_inputs(arguments, level, corner):
+    """Return the LEF and Liberty files that a session of the level reads before its netlist"""
+    platform, libraries = os.environ["PLATFORM_DIR"], os.environ["LIB_DIR"]
+    memories = os.environ[f"READ_MEMORIES_{level.upper()}"].split()
+    lefs = os.environ["READ_CELL_LEFS"].split() + [f"{platform}/lef/{memory}.lef" for memory in memories]
+    libs = os.environ[f"READ_CELL_LIBS_{corner.upper()}"].split() + [f"{libraries}/{memory}.lib" for memory in memories]
+    if level != PARTITION:
+        partition = os.path.join(arguments.part_views or os.path.join(arguments.handoff, PARTITION), PARTITION)
+        lefs.append(f"{partition}.lef")
+        libs.append(f"{partition}_{corner}.lib")
+    return lefs, libs
+
+
+def run_session(arguments, level, corner, mode):
+    """Read one corner and mode of a level back and return its log's path, exit code and run time"""
+    views = os.path.join(arguments.handoff, level)
+    reports = os.path.join(arguments.out, level, f"{corner}_{mode}")
+    os.makedirs(reports, exist_ok=True)
+    lefs, libs = session_inputs(arguments, level, corner)
+    missing = [path for path in lefs + libs if not os.path.exists(path)]
+    for name in (f"{level}.v", f"{level}.lef", f"{level}_{corner}.lib", f"{level}_{corner}.spef", f"{level}_{mode}.sdc"):
+        if not os.path.exists(os.path.join(views, name)):
+            missing.append(os.path.join(views, name))
+    log = os.path.join(reports, "session.log")
+    if missing:
+        with open(log, "w") as handle:
+            handle.write("".join(f"missing {path}\n" for path in missing))
+        return log, 1, 0.0
+    environment = dict(os.environ, READ_DESIGN=level, READ_VIEWS=views, READ_CORNER=corner, READ_MODE=mode,
+                       READ_REPORTS=reports, READ_LEFS=" ".join(lefs), READ_LIBS=" ".join(libs))
+    started = time.monotonic()
+    with open(log, "w") as handle:
+        code = subprocess.call(["openroad", "-exit", "-no_splash", "-no_init", "-threads", "1", SCRIPT],
+                               stdout=handle, stderr=subprocess.STDOUT, env=environment, timeout=arguments.timeout)
+    return log, code, time.monotonic() - started
+
+
+def read_log(path):
+    """Return the figures, supplies, partition paths and faults of a session's log"""
+    with open(path, errors="replace") as handle:
+        lines = handle.read().splitlines()
+    figures, paths, faults, supplies = {}, {}, [], ""
+    not_found = [line for line in lines if NOT_FOUND.match(line)]
+    if not_found:
+        faults.append(f"{len(not_found)} names match nothing, such as: {not_found[0]}")
+    for line in lines:
+        words = line.split()
+        if line.startswith("figure ") and len(words) == 3:
+            figures[words[1]] = float(words[2])
+        elif line.startswith("path ") and len(words) == 6:
+            paths[words[1], words[2]] = float(words[3])
+        elif line.startswith("latency "):
+            paths["latency", words[1]] = " ".join(words[2:])
+        elif line.startswith("supplies "):
+            supplies = line.split(None, 1)[1]
+        elif line.startswith("missing "):
+            faults.append(line)
+        elif line.startswith("mismatch ") and len(faults) < 20:
+            faults.append(line[len("mismatch "):])
+        elif re.match(r"^(\[ERROR|Error)", line):
+            faults.append(line)
+        elif (line.startswith("[WARNING") and not NOT_FOUND.match(line)
+              and not any(pattern.match(line) for pattern in EXPECTED_WARNINGS)):
+            faults.append(f"unexpected warning: {line}")
+    if "readback: done" not in lines:
+        faults.append("the session ended before its last step")
+        return figures, paths, supplies, faults
+    lacking = [name for name in FIGURES if name not in figures]
+    if lacking:
+        faults.append(f"no figure for {', '.join(lacking)}")
+    faults += [f"{name} {figures[name]:.0f}" for name in MUST_BE_ZERO if figures.get(name, 0)]
+    if "POWER" not in supplies or "GROUND" not in supplies:
+        faults.append(f"the abstract has no power and ground pin ({supplies or 'none'})")
+    return figures, paths, supplies, faults
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("--handoff", required=True, help="folder of one revision's hand-off, a folder a level")
+    parser.add_argument("--part-views", help="folder of the partition views that the top reads, if not the hand-off's")
+    parser.add_argument("--levels", default=" ".join(LEVELS))
+    parser.add_argument("--corners", default=" ".join(CORNERS))
+    parser.add_argument("--modes", default=" ".join(MODES))
+    parser.add_argument("--out", help="reports folder, by default readback beside the levels")
+    parser.add_argument("--sessions", type=int, default=1, help="sessions side by side, one thread each")
+    parser.add_argument("--timeout", type=float, default=3600, help="seconds for each session")
+    arguments = parser.parse_args()
+    arguments.out = arguments.out or os.path.join(arguments.handoff, "readback")
+
+    runs = [(level, corner, mode) for level in arguments.levels.split() for corner in arguments.corners.split()
+            for mode in arguments.modes.split()]
+    print(f"read-back of {arguments.handoff}: {len(runs)} sessions, {arguments.sessions} side by side", flush=True)
+
+    # Run the sessions
+    # A session that crashes or runs out of time counts as failed, and the others still run.
+    def session(run):
+        try:
+            log, code, seconds = run_session(arguments, *run)
+            figures, paths, supplies, faults = read_log(log)
+            if code:
+                faults.insert(0, f"exit code {code}, see {log}")
+        except Exception as error:
+            figures, paths, supplies, faults, seconds = {}, {}, "", [str(error)], 0.0
+        state = "FAIL" if faults else "pass"
+        print(f"  {' '.join(run):22s} {state} after {seconds:.0f} s", flush=True)
+        return figures, paths, supplies, faults
+
+    with concurrent.futures.ThreadPoolExecutor(max_workers=arguments.sessions) as pool:
+        results = dict(zip(runs, pool.map(session, runs)))
+
+    # Figures of each session
+    print(f"  {'session':22s} {'setup WNS':>10s} {'hold WNS':>9s} {'ports':>6s} {'unannotated':>12s}")
+    failed = []
+    for run, (figures, paths, supplies, faults) in results.items():
+        if figures:
+            print(f"  {' '.join(run):22s} {figures.get('setup_wns_ps', float('nan')):7.1f} ps "
+                  f"{figures.get('hold_wns_ps', float('nan')):6.1f} ps {figures.get('netlist_ports', 0):6.0f} "
+                  f"{figures.get('unannotated_nets', 0):12.0f}")
+        for (check, name), value in sorted(paths.items()):
+            if check == "latency":
+                print(f"    clk arrival at {name}, ps: {value}")
+            else:
+                print(f"    {check} {name}: {value:.1f} ps")
+        for fault in faults:
+            print(f"    {fault}")
+        if faults:
+            failed.append(" ".join(run))
+    supplies = sorted({result[2] for result in results.values() if result[2]})
+    if supplies:
+        print(f"  supply pins of the abstracts: {'; '.join(supplies)}")
+
+    if failed:
+        print(f"FAIL handoff: {len(failed)} of {len(runs)} sessions failed ({', '.join(failed)})")
+        return 1
+    print(f"PASS handoff: {len(runs)} sessions read every view, no name matched nothing, the netlist, abstract and "
+          f"timing view agree on every port, and every driven net has parasitics")
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
