@@ -22,6 +22,10 @@ EXPECTED_WARNINGS = (re.compile(r"^\[WARNING STA-1212\] .* timing group from out
 # A name in the constraints or parasitics that matches nothing in the netlist
 NOT_FOUND = re.compile(r"^\[WARNING STA-\d+\] .*not found")
 
+# The file that a session reads after each progress line, for naming the source of a warning
+STEPS = (("libraries read", "the netlist"), ("netlist linked", "the SPEF"), ("parasitics read", "the SDC"),
+         ("constraints read", "the own views"))
+
 FIGURES = ("unannotated_nets", "partially_annotated_nets", "unloaded_drivers", "netlist_ports", "abstract_ports",
            "abstract_missing_ports", "abstract_wrong_directions", "abstract_extra_ports", "timing_ports",
            "timing_missing_ports", "timing_wrong_directions", "timing_extra_ports", "setup_wns_ps", "hold_wns_ps",
@@ -67,14 +71,46 @@ def run_session(arguments, level, corner, mode):
     return log, code, time.monotonic() - started
 
 
+def run_layout(arguments, level):
+    """Read a level's GDS back against its abstract and return the log's path, exit code and run time"""
+    views = os.path.join(arguments.handoff, level)
+    reports = os.path.join(arguments.out, level, "gds")
+    os.makedirs(reports, exist_ok=True)
+    log = os.path.join(reports, "session.log")
+    started = time.monotonic()
+    with open(log, "w") as handle:
+        code = subprocess.call([sys.executable, "checks/gds_read.py", os.path.join(views, f"{level}.gds"),
+                                os.path.join(views, f"{level}.lef"), "--design", level],
+                               stdout=handle, stderr=subprocess.STDOUT, timeout=arguments.timeout)
+    return log, code, time.monotonic() - started
+
+
+def read_layout_log(path):
+    """Return the faults of a GDS read-back"""
+    with open(path, errors="replace") as handle:
+        lines = handle.read().splitlines()
+    faults = [line[len("mismatch "):] for line in lines if line.startswith("mismatch ")]
+    faults += [line for line in lines if line.startswith("Traceback") or "Error" in line]
+    if "gds: done" not in lines:
+        faults.append("the GDS read-back ended before its last step")
+    return faults
+
+
 def read_log(path):
     """Return the figures, supplies, partition paths and faults of a session's log"""
     with open(path, errors="replace") as handle:
         lines = handle.read().splitlines()
     figures, paths, faults, supplies = {}, {}, [], ""
-    not_found = [line for line in lines if NOT_FOUND.match(line)]
-    if not_found:
-        faults.append(f"{len(not_found)} names match nothing, such as: {not_found[0]}")
+    not_found = {}
+    step = "the LEF and Liberty files"
+    for line in lines:
+        for marker, next_step in STEPS:
+            if line.startswith("readback: ") and marker in line:
+                step = next_step
+        if NOT_FOUND.match(line):
+            not_found.setdefault(step, []).append(line)
+    for source, found in not_found.items():
+        faults.append(f"{len(found)} names in {source} match nothing, such as: {found[0]}")
     for line in lines:
         words = line.split()
         if line.startswith("figure ") and len(words) == 3:
@@ -113,6 +149,7 @@ def main():
     parser.add_argument("--levels", default=" ".join(LEVELS))
     parser.add_argument("--corners", default=" ".join(CORNERS))
     parser.add_argument("--modes", default=" ".join(MODES))
+    parser.add_argument("--no-gds", dest="gds", action="store_false", help="leave out the GDS read-back")
     parser.add_argument("--out", help="reports folder, by default readback beside the levels")
     parser.add_argument("--sessions", type=int, default=1, help="sessions side by side, one thread each")
     parser.add_argument("--timeout", type=float, default=3600, help="seconds for each session")
@@ -121,14 +158,20 @@ def main():
 
     runs = [(level, corner, mode) for level in arguments.levels.split() for corner in arguments.corners.split()
             for mode in arguments.modes.split()]
+    if arguments.gds:
+        runs += [(level, "layout", "gds") for level in arguments.levels.split()]
     print(f"read-back of {arguments.handoff}: {len(runs)} sessions, {arguments.sessions} side by side", flush=True)
 
     # Run the sessions
     # A session that crashes or runs out of time counts as failed, and the others still run.
     def session(run):
         try:
-            log, code, seconds = run_session(arguments, *run)
-            figures, paths, supplies, faults = read_log(log)
+            if run[1] == "layout":
+                log, code, seconds = run_layout(arguments, run[0])
+                figures, paths, supplies, faults = {}, {}, "", read_layout_log(log)
+            else:
+                log, code, seconds = run_session(arguments, *run)
+                figures, paths, supplies, faults = read_log(log)
             if code:
                 faults.insert(0, f"exit code {code}, see {log}")
         except Exception as error:
@@ -165,7 +208,8 @@ def main():
         print(f"FAIL handoff: {len(failed)} of {len(runs)} sessions failed ({', '.join(failed)})")
         return 1
     print(f"PASS handoff: {len(runs)} sessions read every view, no name matched nothing, the netlist, abstract and "
-          f"timing view agree on every port, and every driven net has parasitics")
+          f"timing view agree on every port, every driven net has parasitics"
+          + (", and each GDS has the abstract's outline" if arguments.gds else ""))
     return 0
 
 

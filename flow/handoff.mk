@@ -79,12 +79,12 @@ handoff-check-fails:
 	mkdir -p $(HANDOFF_BAD)/wse_part
 	cp $(addprefix $(HANDOFF_OUT)/wse_part/wse_part,.lef _ss.lib _ss.spef _func.sdc) $(HANDOFF_BAD)/wse_part/
 	sed -E 's/\bout_credit\b/out_credit_renamed/g' $(HANDOFF_OUT)/wse_part/wse_part.v > $(HANDOFF_BAD)/wse_part/wse_part.v
-	if python3 checks/handoff_check.py --handoff $(HANDOFF_BAD) --levels wse_part --corners ss --modes func \
+	if python3 checks/handoff_check.py --handoff $(HANDOFF_BAD) --levels wse_part --corners ss --modes func --no-gds \
 	    > $(HANDOFF_BAD)/check.log; then \
 	  cat $(HANDOFF_BAD)/check.log; echo "the read-back passed a netlist with a renamed port"; exit 1; fi
 	cat $(HANDOFF_BAD)/check.log
 	grep '^FAIL handoff' $(HANDOFF_BAD)/check.log
-	grep -E "names match nothing, such as: .*'out_credit' not found" $(HANDOFF_BAD)/check.log
+	grep -E "names in the SDC match nothing, such as: .*port 'out_credit' not found" $(HANDOFF_BAD)/check.log
 	@echo "the read-back failed the renamed port, as it must"
 
 # Flat timing of the revision
