@@ -27,9 +27,10 @@ handoff:
 	@echo "hand-off of revision $(REVISION) written to $(HANDOFF_OUT)"
 
 # One level
-# The flow's own build is brought up to date first. A folder from an ECO must already hold its GDS and final
-# views, written from its final database. The kit's extraction rules hold a single RC corner, so the parasitics
-# of the three corners are the same extraction.
+# The flow's own build is brought up to date first. A folder from an ECO must already hold its final database,
+# parasitics and GDS, and its final views are written here by the flow's own rule, with the stages before the
+# final database marked as done. The kit's extraction rules hold a single RC corner, so the parasitics of the
+# three corners are the same extraction.
 FINAL ?= $(OUT)
 HANDOFF_DIR = $(HANDOFF_OUT)/$(DESIGN)
 HANDOFF_INPUTS = $(FINAL)/6_final.odb $(FINAL)/6_final.gds $(FINAL)/6_final.spef $(FINAL)/views/$(DESIGN).lef \
@@ -38,6 +39,9 @@ HANDOFF_INPUTS = $(FINAL)/6_final.odb $(FINAL)/6_final.gds $(FINAL)/6_final.spef
 handoff-level:
 ifeq ($(abspath $(FINAL)),$(abspath $(OUT)))
 	$(MAKE) gds final-views
+else
+	@mkdir -p $(FINAL)/views $(FINAL)/logs
+	$(MAKE) OUT=$(FINAL) -o $(FINAL)/6_final.odb -o $(FINAL)/views/$(DESIGN)_ss.lib final-views
 endif
 	@missing=""; for file in $(HANDOFF_INPUTS); do [ -s $$file ] || missing="$$missing $$file"; done; \
 	if [ -n "$$missing" ]; then echo "FAIL handoff $(DESIGN): missing$$missing"; exit 1; fi
