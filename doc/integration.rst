@@ -1,0 +1,288 @@
+Exuma-WSE integration
+=====================
+
+You place Exuma-WSE as one hard macro, ``wse_top``, which holds its own
+logic, three SRAMs and four placed copies of the hardened partition
+``wse_part`` (``u_part0`` to ``u_part3``). The ports, registers and
+protocols are in *Exuma-WSE interface*, and the data format in *Exuma-WSE
+specification*.
+
+Figures here come from two runs. Those of the views, the read-back and the
+timing comparison are from the hand-off run of revision A
+(``runs/2026-12-22-handoff.rst``), and the IR and power figures are from the
+third sign-off pass (``runs/2026-12-21-signoff-pass-3.rst``).
+
+Views
+-----
+
+``make handoff`` writes the views of both levels into
+``build/handoff/<revision>/<level>/``, each level's from its final layout.
+You need the ``wse_top`` views to build the chip. The ``wse_part`` views are
+for a hierarchical timing of the top, or for checking a partition on its
+own.
+
+============================== ===============================================
+file                           content
+============================== ===============================================
+``<level>.gds``                layout, the partitions' layout merged into the
+                               top's; the SRAMs are empty cells of the kit
+``<level>.lef``                abstract: outline, pins, supply straps and
+                               obstructions
+``<level>_<corner>.lib``       timing view at ``ss`` (0.63 V, 100 C), ``tt``
+                               or ``ff``, each written in a session of its own
+``<level>.v``                  netlist of the final layout
+``<level>_<corner>.spef``      parasitics of the final layout
+``<level>_<mode>.sdc``         constraints of the ``func`` or ``shift`` mode,
+                               with every budget resolved against the layout
+``<level>_pins.txt``           pins by edge and layer, read from the abstract
+``SHA256SUMS``                 checksums of the files above
+============================== ===============================================
+
+The kit's extraction rules hold a single RC corner, so the three SPEF files
+contain the same extraction. The constraints are written out by the timer
+after the layout's budgets have been applied, so they need none of the
+project's scripts. Each port budget is given against a named register clock
+pin (``-reference_pin``) at the registers' mean clock arrival, and the
+clocks are propagated.
+
+``make handoff-check`` reads every level, corner and mode back in a session
+of its own. Each session loads the LEF and Liberty files, links the netlist,
+reads the SPEF and the SDC, and fails on any name in the SDC or SPEF that
+matches nothing, on any port where the netlist, the abstract and the timing
+view disagree, and on any driven net without parasitics. Each GDS is read
+in a session of its own and held to the abstract's outline. All 14 sessions
+of revision A passed.
+
+Outline and pins
+----------------
+
+===================== ===================== ==================================
+macro                 size (um)             pins
+===================== ===================== ==================================
+``wse_top``           421.2 x 490.32        777 signal pins, north and south
+``wse_part``          170.856 x 238.41      986 signal pins, all east
+===================== ===================== ==================================
+
+Positions are measured along the edge from the macro's south-west corner
+(from the west on a north or south edge, from the south on an east edge).
+
+``wse_top``:
+
+=================================== ===== ====== ======== ====================
+pins                                bits  edge   layers   position (um)
+=================================== ===== ====== ======== ====================
+``axi_*``                           666   south  M5, M7   171.9 to 246.6
+``clk``                             1     south  M5       210.6
+``rst_n``                           1     south  M5       232.4
+scan and ``test_mode``               18    south  M5, M7   172.3 to 249.2
+``apb_*``                           88    north  M5, M7   171.9 to 244.3
+``pclk``                            1     north  M5       210.6
+``presetn``                         1     north  M5       236.5
+``irq``                             1     north  M7       236.5
+=================================== ===== ====== ======== ====================
+
+``wse_part``, for a hierarchical timing (all pins on the east edge, in a
+band at the north end):
+
+=================================== ===== ====== ======== ====================
+pins                                bits  edge   layers   position (um)
+=================================== ===== ====== ======== ====================
+``cur_*``                           274   east   M4, M6   183.9 to 236.8
+``aux_*``                           273   east   M4, M6   173.7 to 236.5
+``out_*``                           277   east   M4, M6   188.7 to 236.1
+``cfg_*``                           147   east   M4, M6   176.3 to 201.8
+``sts_*``                           3     east   M4, M6   205.9 to 206.1
+``clk``, ``rst_n``                  2     east   M4       205.4 to 205.8
+scan and test                       10    east   M4, M6   205.8 to 237.0
+=================================== ===== ====== ======== ====================
+
+Keep-outs
+---------
+
+The abstract of ``wse_top`` obstructs M1 to M7 over its whole outline, so
+your routes and straps cross it on M8 and M9 only. Its pins lie on the north
+and south edges on M5 and M7, and must be reached from outside the outline.
+Inside, each partition's abstract obstructs M1 to M6, and the top's M7
+straps and routes run over the partitions.
+
+Power
+-----
+
+The macro has one supply pair, ``VDD`` and ``VSS``. Its supply pins are the
+top's M7 straps, which you join from M8:
+
+======== ===================== ============== ========== ===================
+macro    pin                   layer          width      straps
+======== ===================== ============== ========== ===================
+wse_top  VDD, VSS              M7, vertical   0.544 um   39 each, 10.8 um
+                                                         pitch, VDD from
+                                                         2.512 um, VSS from
+                                                         1.808 um
+wse_part VDD, VSS              M6, horizontal 0.288 um   44 each, 5.4 um
+                                                         pitch, VDD from
+                                                         1.833 um, VSS from
+                                                         1.449 um
+======== ===================== ============== ========== ===================
+
+Inside the macro, the top's M7 straps join each partition's M6 straps with
+M6 to M7 vias wherever they cross. The partition's grid runs on from its
+M6 straps through M5 to its M1 and M2 rails.
+
+The specification allows a static drop of 2% on each rail. It is split into
+0.8% inside the partition and 1.2% in the top's grid, and the sign-off runs
+measured:
+
+======== ========== =========== ========== ===========================
+rail     partition  top         together   left for your grid
+======== ========== =========== ========== ===========================
+VDD      0.43%      1.17%       1.60%      0.40%
+VSS      0.55%      0.98%       1.53%      0.47%
+======== ========== =========== ========== ===========================
+
+The top's run fed ideal supplies at every one of its 39 M7 straps on each
+net and loaded each partition with its measured full-load power, so the
+figures count from the M7 straps down. Your grid must therefore hold the
+drop from your supply to the top's M7 straps within the last column, with
+the engine drawing 399.4 mW (sign-off ``power`` of the top).
+
+Clocks
+------
+
+``clk`` (1 GHz) and ``pclk`` (100 MHz) are asynchronous to each other and
+enter at the south and north edge. Each is propagated through a tree inside
+the macro. The timing views carry the trees as clock-tree paths from the
+pin, and every arc of a view is referred to the clock pin, so you time the
+macro with the clock at its pin and add nothing for its insertion delay.
+
+The clock-tree paths of the timing views, at a 40 ps transition at the pin:
+
+========== ======= ================ ================ ================
+view       clock   SS min to max    TT min to max    FF min to max
+========== ======= ================ ================ ================
+wse_top    clk     429.6 to 551.0   321.6 to 415.3   260.7 to 338.6
+wse_top    pclk    189.3 to 200.8   147.7 to 157.0   123.6 to 131.6
+wse_part   clk     256.2 to 332.4   195.5 to 249.2   160.5 to 202.1
+========== ======= ================ ================ ================
+
+The port budgets below count from the mean clock arrival at the top's
+registers, so balance your clock into the pins against these arrivals. The
+partition's port budgets count from its own registers' mean arrival, and
+its timing view assumes that the top's registers arrive with them. The top
+therefore delays its tree with a chain of buffers at the root until its
+registers meet the partitions'. The flat timing of the final layouts and
+the top's read-back through the views give:
+
+============================================= ================ ================
+arrival after the clock pin (ps)              SS               FF
+============================================= ================ ================
+``clk``, mean at the top's registers          532.5            312.2
+``clk``, mean at each partition's registers   531.0 to 540.4   319.5 to 328.4
+gap between the levels' means (budget 40)     7.9              16.2
+``clk`` at the partitions' clock pins         181.1 to 216.9   110.9 to 135.1
+``pclk``, mean at its registers               225.4            141.4
+============================================= ================ ================
+
+Port budgets
+------------
+
+Each budget is an input or output delay against the mean clock arrival
+above. Inputs are driven by ``BUFx2_ASAP7_75t_R`` and outputs drive 4 fF.
+
+==================================== ====== ========== ===========================
+ports                                mode   clock      input and output delay
+==================================== ====== ========== ===========================
+AXI4                                 func   ``clk``    400 ps max, 0 min
+``scan_in[6:0]``, ``scan_out[6:0]``  func   ``clk``    100 ps max, 0 min
+APB4, ``irq``                        func   ``pclk``   4,500 ps max, 0 min
+``scan_in[7]``, ``scan_out[7]``      func   ``pclk``   100 ps max, 0 min
+every port but the clocks and resets shift   both       4,000 ps max, 0 min
+==================================== ====== ========== ===========================
+
+In ``shift`` both clocks run at 100 MHz with ``scan_en`` and ``test_mode``
+high. ``rst_n`` and ``presetn`` are asynchronous: each is bounded to one
+period of its clock (1,000 ps and 10,000 ps) from the clock's source, with
+no hold check.
+
+Inside the macro, each partition port has 600 ps of the 1,000 ps cycle for
+the top's register and wire, 30 ps of uncertainty and 370 ps for the
+partition, as *Exuma-WSE specification*, "Partition port budgets", derives.
+
+Resets and power-up
+-------------------
+
+``rst_n`` resets the ``clk`` domain and ``presetn`` the ``pclk`` domain.
+Each may be asserted at any time and is released through a two-stage
+synchronizer, so the logic behind it leaves reset two cycles of its clock
+after the pin rises. AXI valid and ready outputs, ``apb_pready`` and
+``irq`` fall as soon as their reset pin falls.
+
+At power-up, ``rst_n`` must stay low until ``presetn`` has been low for at
+least three rising ``pclk`` edges (30 ns at 100 MHz), as *Exuma-WSE
+interface*, "Resets", requires. Until the ``pclk`` registers have taken
+their reset, the ``clk`` side could take their power-up state for a start.
+
+Tied partition pins
+-------------------
+
+The partition derives its place in a tile group from ``cfg_part_index``,
+which the top ties to the instance number with tie cells: 0 for
+``u_part0`` to 3 for ``u_part3``. These pins are not ports of ``wse_top``.
+If you time the top through the partition views, the pins are constants and
+the views' paths from them are never exercised.
+
+What the timing views leave out
+-------------------------------
+
+- Path exceptions with ``-through`` or ``-to``. The top's view sessions warn
+  that these are left out, so ``wse_top_*.lib`` may be tighter than the
+  layout. At the top these are the bounds and hold exceptions between
+  ``clk`` and ``pclk``. Time the crossings with the netlist, SPEF and SDC.
+- Gates that switch together. The top's view sessions warn that the tied
+  ``cfg_part_index`` pins may make gates inside a partition switch as one,
+  which a view cannot show. Take noise and power from the netlist.
+- Power. The views carry no leakage or internal power tables.
+
+The views were compared with a flat timing of the same final layouts, with
+the partitions' netlists and parasitics in place. On the paths into and out
+of the partitions, the views are within 3.2 ps of the flat timing, and at
+most 0.2 ps more optimistic. The figures are worst slack in ps:
+
+=========== ====== ===================== ========== ========== ==========
+check       corner paths                 flat       views      difference
+=========== ====== ===================== ========== ========== ==========
+setup       SS     top to partition      147.7      144.6      -3.1
+setup       SS     partition to top      204.9      201.7      -3.2
+hold        SS     top to partition      164.3      163.6      -0.7
+hold        SS     partition to top      41.5       41.6       +0.1
+setup       FF     top to partition      543.0      543.2      +0.2
+setup       FF     partition to top      561.6      560.1      -1.5
+hold        FF     top to partition      57.6       57.3       -0.3
+hold        FF     partition to top      29.4       29.1       -0.3
+=========== ====== ===================== ========== ========== ==========
+
+The views do not contain the paths inside the partitions. The engine's
+worst setup path at SS lies inside ``u_part1`` with 43.4 ps of slack,
+while the top timed through the views reports 89.5 ps, the slack of its own
+worst path. Take the partitions' internal slack from the flat timing or the
+partition's own sign-off.
+
+Choosing a revision
+-------------------
+
+Revision B is revision A with two metal-only changes made from the spare
+cells of revision A's routed layout, so both revisions have the same
+outline, pins, supply straps and port budgets. In revision B, the encoder
+flushes every block whose exponent is below 128 to a block of width 0, which
+reads as all zeros and costs the rate controller no credit, and STATUS bit 8
+(STARVED) is set once tile dispatch has starved a partition after the job's
+first block, and stays set until the next accepted start or either reset.
+The floor changes the partition and the top's packer, and the flag changes
+the top. Choose revision A where the output must match revision A's
+reference model bit for bit. Choose revision B where you want the smaller
+records of near-zero fields and the STARVED flag, and set the field's scale
+``S`` with the floor in mind, as *Exuma-WSE specification*, "Revision B",
+describes. ``make handoff REVISION=b`` writes revision B's views from the
+final database, SPEF and GDS in ``build/wse_part_revb`` and
+``build/wse_top_revb`` (``PART_FINAL`` and ``TOP_FINAL`` name other
+folders), and ``make handoff-check REVISION=b`` reads them back. Only
+revision A's views have been written and read back so far.
