@@ -30,13 +30,13 @@ def main():
     layout.read(arguments.gds)
     print(f"gds: read {arguments.gds}, {layout.cells()} cells", flush=True)
 
-    # One top cell of the design's name
+    # Expect one top cell of the design's name
     tops = [cell.name for cell in layout.top_cells()]
     print(f"figure top_cells {len(tops)}")
     if tops != [arguments.design]:
         faults.append(f"top cells {', '.join(tops) or 'none'}, not {arguments.design} alone")
 
-    # Outline as in the abstract
+    # Compare the outline with the abstract's
     width, height = abstract_size(arguments.lef)
     cell = layout.cell(arguments.design)
     if cell is not None:
@@ -47,7 +47,7 @@ def main():
                 or abs(box.height() - height) > layout.dbu:
             faults.append(f"extent {box} differs from the abstract's {width} x {height} um")
 
-    # No cell left empty but the memories
+    # Find empty cells other than the memories
     patterns = arguments.empty.split()
     empty = [cell.name for cell in layout.each_cell() if cell.is_empty()]
     unexpected = [name for name in empty if not any(fnmatch.fnmatch(name, pattern) for pattern in patterns)]

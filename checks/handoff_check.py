@@ -183,7 +183,7 @@ def main():
     with concurrent.futures.ThreadPoolExecutor(max_workers=arguments.sessions) as pool:
         results = dict(zip(runs, pool.map(session, runs)))
 
-    # Figures of each session
+    # Print the figures of each session
     print(f"  {'session':22s} {'setup WNS':>10s} {'hold WNS':>9s} {'ports':>6s} {'unannotated':>12s}")
     failed = []
     for run, (figures, paths, supplies, faults) in results.items():

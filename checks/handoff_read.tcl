@@ -139,7 +139,7 @@ report_checks -path_delay max -group_path_count 5 -digits 1 -fields {slew cap} >
 report_checks -path_delay min -group_path_count 5 -digits 1 -fields {slew cap} > $::env(READ_REPORTS)/hold.txt
 progress "timed"
 
-# Worst paths into and out of the partitions
+# Find the worst paths into and out of the partitions
 # Only the top has them, timed through the partitions' timing views.
 set partitions [get_cells -quiet -filter "ref_name == wse_part" *]
 if {[llength $partitions]} {
@@ -160,7 +160,7 @@ if {[llength $partitions]} {
     }
     progress "partition ports timed"
 
-    # Clock arrival at the partitions' clock pins and at the top's own registers
+    # Report the clock arrival at the partitions' clock pins and at the top's own registers
     foreach partition $partitions {
         set pin [get_pins [get_full_name $partition]/clk]
         puts [format "latency %s %.1f %.1f" [get_full_name $partition] [get_property $pin arrival_min_rise] \

@@ -58,7 +58,7 @@ def main():
         return 1
     print(f"macro {name} {size[0]:.3f} x {size[1]:.3f} um")
 
-    # Signal pins by bus, edge and layer
+    # Group the signal pins by bus, edge and layer
     groups = defaultdict(lambda: {"bits": 0, "layers": set(), "low": float("inf"), "high": float("-inf")})
     for pin_name, direction, use, shapes in pins:
         if use in ("POWER", "GROUND") or not shapes:
@@ -77,7 +77,7 @@ def main():
         print(f"{bus:20s} {direction:6s} {group['bits']:5d} {edge:6s} {','.join(sorted(group['layers'])):10s} "
               f"{group['low']:.3f} to {group['high']:.3f}")
 
-    # Supply pins
+    # List the supply pins
     for pin_name, direction, use, shapes in pins:
         if use not in ("POWER", "GROUND"):
             continue
