@@ -140,8 +140,7 @@ VSS      0.55%      0.98%       1.53%      0.47%
 ======== ========== =========== ========== ===========================
 
 The top's run fed ideal supplies at every one of its 39 M7 straps on each
-net and loaded each partition with its measured full-load power, so the
-figures count from the M7 straps down. Your grid must therefore hold the
+net, so the figures count from the M7 straps down. Your grid must therefore hold the
 drop from your supply to the top's M7 straps within the last column, with
 the engine drawing 399.4 mW (sign-off ``power`` of the top).
 
