@@ -85,6 +85,29 @@ def run_layout(arguments, level):
     return log, code, time.monotonic() - started
 
 
+def corner_order(arguments, level):
+    """Return the faults of the level's timing views if a faster corner is not faster
+
+    A view written with several corners loaded takes the slow corner's delays, so the clock-tree path of each
+    view, at the first transition of its table, must shrink from SS to TT to FF.
+    """
+    delays = []
+    for corner in CORNERS:
+        path = os.path.join(arguments.handoff, level, f"{level}_{corner}.lib")
+        if not os.path.exists(path):
+            continue
+        with open(path) as handle:
+            text = handle.read()
+        found = re.search(r'timing_type : max_clock_tree_path;\s*cell_rise\([^)]*\) \{\s*values\("([-0-9.]+)', text)
+        if not found:
+            return [f"{os.path.basename(path)} has no clock-tree path"]
+        delays.append((corner, float(found.group(1))))
+    print(f"  {level} clock-tree path at the first transition: "
+          f"{', '.join(f'{corner} {delay:.1f} ps' for corner, delay in delays)}", flush=True)
+    return [f"the {faster} view's clock-tree path ({fast:.1f} ps) is not shorter than the {slower} view's "
+            f"({slow:.1f} ps)" for (slower, slow), (faster, fast) in zip(delays, delays[1:]) if fast >= slow]
+
+
 def read_layout_log(path):
     """Return the faults of a GDS read-back"""
     with open(path, errors="replace") as handle:
@@ -200,15 +223,22 @@ def main():
             print(f"    {fault}")
         if faults:
             failed.append(" ".join(run))
+    for level in arguments.levels.split():
+        faults = corner_order(arguments, level)
+        for fault in faults:
+            print(f"    {fault}")
+        if faults:
+            failed.append(f"{level} views")
     supplies = sorted({result[2] for result in results.values() if result[2]})
     if supplies:
         print(f"  supply pins of the abstracts: {'; '.join(supplies)}")
 
     if failed:
-        print(f"FAIL handoff: {len(failed)} of {len(runs)} sessions failed ({', '.join(failed)})")
+        print(f"FAIL handoff: {', '.join(failed)} failed")
         return 1
     print(f"PASS handoff: {len(runs)} sessions read every view, no name matched nothing, the netlist, abstract and "
-          f"timing view agree on every port, every driven net has parasitics"
+          f"timing view agree on every port, every driven net has parasitics, the timing views are faster from SS "
+          f"to FF"
           + (", and each GDS has the abstract's outline" if arguments.gds else ""))
     return 0
 

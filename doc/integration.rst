@@ -50,8 +50,9 @@ of its own. Each session loads the LEF and Liberty files, links the netlist,
 reads the SPEF and the SDC, and fails on any name in the SDC or SPEF that
 matches nothing, on any port where the netlist, the abstract and the timing
 view disagree, and on any driven net without parasitics. Each GDS is read
-in a session of its own and held to the abstract's outline. All 14 sessions
-of revision A passed.
+in a session of its own and held to the abstract's outline, and each level's
+timing views must be faster from SS to TT to FF. All 14 sessions of revision
+A passed.
 
 Outline and pins
 ----------------

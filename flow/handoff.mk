@@ -74,22 +74,25 @@ READ_SESSIONS         ?= 1
 handoff-check:
 	python3 checks/handoff_check.py --handoff $(HANDOFF_OUT) --sessions $(READ_SESSIONS) | tee $(HANDOFF_OUT)/readback.txt
 
-# A damaged netlist must fail the read-back
-# The copy's out_credit port is renamed, so the constraints and parasitics name a port that the netlist lacks, and
-# the abstract and timing view no longer match it.
+# Damaged views must fail the read-back
+# The copy's out_credit port is renamed in the netlist, so the constraints and parasitics name a port that the
+# netlist lacks, and the abstract and timing view no longer match it. Its FF timing view is the SS one, as a
+# session with both corners loaded would write it.
 HANDOFF_BAD = $(HANDOFF_OUT)/damaged
 handoff-check-fails:
 	rm -rf $(HANDOFF_BAD)
 	mkdir -p $(HANDOFF_BAD)/wse_part
-	cp $(addprefix $(HANDOFF_OUT)/wse_part/wse_part,.lef _ss.lib _ss.spef _func.sdc) $(HANDOFF_BAD)/wse_part/
+	cp $(addprefix $(HANDOFF_OUT)/wse_part/wse_part,.lef _ss.lib _tt.lib _ss.spef _func.sdc) $(HANDOFF_BAD)/wse_part/
+	cp $(HANDOFF_OUT)/wse_part/wse_part_ss.lib $(HANDOFF_BAD)/wse_part/wse_part_ff.lib
 	sed -E 's/\bout_credit\b/out_credit_renamed/g' $(HANDOFF_OUT)/wse_part/wse_part.v > $(HANDOFF_BAD)/wse_part/wse_part.v
 	if python3 checks/handoff_check.py --handoff $(HANDOFF_BAD) --levels wse_part --corners ss --modes func --no-gds \
 	    > $(HANDOFF_BAD)/check.log; then \
-	  cat $(HANDOFF_BAD)/check.log; echo "the read-back passed a netlist with a renamed port"; exit 1; fi
+	  cat $(HANDOFF_BAD)/check.log; echo "the read-back passed damaged views"; exit 1; fi
 	cat $(HANDOFF_BAD)/check.log
 	grep '^FAIL handoff' $(HANDOFF_BAD)/check.log
 	grep -E "names in the SDC match nothing, such as: .*port 'out_credit' not found" $(HANDOFF_BAD)/check.log
-	@echo "the read-back failed the renamed port, as it must"
+	grep -E "the ff view's clock-tree path .* is not shorter than the tt view's" $(HANDOFF_BAD)/check.log
+	@echo "the read-back failed the renamed port and the slow FF view, as it must"
 
 # Flat timing of the revision
 # Setup is timed at FF as well, for the comparison with the partition's timing views. FLAT_CORNERS=ff repeats

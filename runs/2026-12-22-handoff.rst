@@ -44,9 +44,12 @@ Read-back
 ``make handoff-check READ_SESSIONS=3`` read every level, corner and mode
 back in 12 OpenROAD sessions, and each level's GDS in KLayout, and passed::
 
+    wse_part clock-tree path at the first transition: ss 322.9 ps, tt 242.0 ps, ff 196.9 ps
+    wse_top clock-tree path at the first transition: ss 540.8 ps, tt 407.1 ps, ff 332.5 ps
     PASS handoff: 14 sessions read every view, no name matched nothing, the
     netlist, abstract and timing view agree on every port, every driven net
-    has parasitics, and each GDS has the abstract's outline
+    has parasitics, the timing views are faster from SS to FF, and each GDS
+    has the abstract's outline
 
 Every session found 0 driven nets without parasitics, 986 ports at the
 partition and 777 at the top in the netlist, the abstract and the timing
@@ -72,23 +75,25 @@ The partition's setup slack at SS reads 23.3 ps here, against +32.8 ps in
 its sign-off run and +26.5 ps by the flow's timer. The gap was not
 analysed.
 
-A first read-back, made before the GDS was added to it and before a name
-that matches nothing was reported with the file being read, also passed
-its 12 sessions with the same figures (one session at a time, 19 minutes).
+Two earlier read-backs passed with the same figures: the first, with one
+session at a time (19 minutes), before the GDS, the corner order and the
+file behind a name that matches nothing were added, and the second before
+the corner order alone. The one above took about 8 minutes.
 
 The failing read-back
 ---------------------
 
 ``make handoff-check-fails`` copies the partition's hand-off at SS, renames
-the port ``out_credit`` in the copy of the netlist, and reads it back. The
-session failed, as it must::
+the port ``out_credit`` in the copy of the netlist, puts the SS timing view
+in the place of the FF one, and reads it back. It failed, as it must::
 
-    3 names in the SDC match nothing, such as: [WARNING STA-0366] port 'out_credit' not found.
     1 names in the SPEF match nothing, such as: [WARNING STA-1650] .../wse_part_ss.spef line 2652254, net out_credit not found.
+    3 names in the SDC match nothing, such as: [WARNING STA-0366] port 'out_credit' not found.
     unexpected warning: [WARNING ORD-2002] Liberty cell wse_part pin out_credit_renamed missing from LEF macro.
     abstract lacks out_credit_renamed
     timing lacks out_credit_renamed
-    FAIL handoff: 1 of 1 sessions failed (wse_part ss func)
+    the ff view's clock-tree path (322.9 ps) is not shorter than the tt view's (242.0 ps)
+    FAIL handoff: wse_part ss func, wse_part views failed
 
 The GDS read-back was seen to fail once by hand, on the partition's GDS
 given with the top's abstract (``top cells wse_part, not wse_top alone``).
