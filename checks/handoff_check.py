@@ -36,6 +36,11 @@ MUST_BE_ZERO = ("unannotated_nets", "partially_annotated_nets", "abstract_missin
 
 def session_inputs(arguments, level, corner):
     """Return the LEF and Liberty files that a session of the level reads before its netlist"""
+    names = ("PLATFORM_DIR", "LIB_DIR", f"READ_MEMORIES_{level.upper()}", "READ_CELL_LEFS",
+             f"READ_CELL_LIBS_{corner.upper()}")
+    unset = [name for name in names if name not in os.environ]
+    if unset:
+        raise RuntimeError(f"{', '.join(unset)} not set; make handoff-check sets them")
     platform, libraries = os.environ["PLATFORM_DIR"], os.environ["LIB_DIR"]
     memories = os.environ[f"READ_MEMORIES_{level.upper()}"].split()
     lefs = os.environ["READ_CELL_LEFS"].split() + [f"{platform}/lef/{memory}.lef" for memory in memories]
