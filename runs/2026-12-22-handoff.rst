@@ -3,9 +3,11 @@ Hand-off views of revision A
 
 ``make handoff`` wrote the views of both levels from the final layouts of
 the third sign-off pass (record ``2026-12-21-signoff-pass-3.rst``). The
-final netlists of both levels, the partition's SPEF and both levels' SS
-timing views in this build are byte for byte those of that pass. Each
-level's folder ``build/handoff/a/<level>`` holds:
+final databases, netlists and SPEF of both levels and all their views in
+this build are byte for byte those of that pass. The GDS files were merged
+again here from the same databases, and differ from that pass's only in
+the dates of their library and structure records. Each level's folder
+``build/handoff/a/<level>`` holds:
 
 ====================================== ============ ============
 file                                   wse_part     wse_top
