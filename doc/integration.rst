@@ -273,9 +273,10 @@ Revision B is revision A with two metal-only changes made from the spare
 cells of revision A's routed layout, so both revisions have the same
 outline, pins, supply straps and port budgets. In revision B, the encoder
 flushes every block whose exponent is below 128 to a block of width 0, which
-reads as all zeros and costs the rate controller no credit, and STATUS bit 8
-(STARVED) is set once tile dispatch has starved a partition after the job's
-first block, and stays set until the next accepted start or either reset.
+reads as all zeros and costs the rate controller no credit. STATUS bit 8
+(STARVED), which reads 0 in revision A, is set once tile dispatch has
+starved a partition after the job's first block, and stays set until the
+next accepted start or either reset.
 The floor changes the partition and the top's packer, and the flag changes
 the top. Choose revision A where the output must match revision A's
 reference model bit for bit. Choose revision B where you want the smaller
