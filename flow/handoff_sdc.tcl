@@ -13,5 +13,5 @@ set ::clock_tree_built 1
 source flow/read_constraints.tcl
 set_propagated_clock [all_clocks]
 
-# Write them out with every helper resolved
+# Write them out with every budget resolved against the layout
 write_sdc -no_timestamp $::env(HANDOFF_SDC)
