@@ -228,3 +228,4 @@ tool-versions:
 include flow/backend.mk
 include checks/checks.mk
 include flow/reports.mk
+include flow/handoff.mk
