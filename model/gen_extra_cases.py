@@ -123,10 +123,24 @@ def case_rate_burst():
     return case
 
 
+def case_prev_slot():
+    # One tile of twelve planes with a read error on the table of the previous-field record
+    # of plane 10. Run first after a reset, that table is the eleventh that the
+    # previous-field unpacker queues, so its error flag passes through slot 10 of the
+    # sixteen-slot descriptor ring, and it is the job's only error.
+    case = gen_cases.small_case("prev_slot", 1201, 1, 1, 12, scale=142, vel_scale=128, budget=96,
+                                image_base=0x0F00_0000, odd_fraction=0.0)
+    address, _ = case.record("prev", 0, 0, 10)
+    case.read_errors.append(address)
+    case.expected_status = model.RD_ERR
+    return case
+
+
 CASES = {
     "coefs_2x2": case_coefs_2x2,
     "rd_tables": case_rd_tables,
     "rate_burst": case_rate_burst,
+    "prev_slot": case_prev_slot,
 }
 
 

@@ -892,6 +892,14 @@ module wse_tb;
     run_case("rd_tables");
   endtask
 
+  // Read error on the previous-field table that passes slot 10 of its descriptor ring
+  // Run prev_slot first after power-up: the ring's write pointer is reset only by rst_n and
+  // counts tables across jobs, so any earlier job would move the error to another slot.
+  task automatic test_errors();
+    run_case("prev_slot");
+    run_case("errors");
+  endtask
+
   // Choose the run
   initial begin
     if (!$value$plusargs("test=%s", test))
@@ -910,7 +918,7 @@ module wse_tb;
       "tiles_1x2": run_case("tiles_1x2");
       "tiles_3x3": run_case("tiles_3x3");
       "width16":   test_width16();
-      "errors":    run_case("errors");
+      "errors":    test_errors();
       "wr_error":  run_case("wr_error");
       "reset_clk": test_reset_clk();
       "reset_apb": test_reset_apb();
