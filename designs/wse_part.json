@@ -64,6 +64,7 @@
     "data": [
       "tests/cases/coefs_2x2",
       "tests/cases/errors",
+      "tests/cases/lane_carry",
       "tests/cases/prev_slot",
       "tests/cases/rate_burst",
       "tests/cases/rd_tables",

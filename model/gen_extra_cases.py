@@ -136,11 +136,45 @@ def case_prev_slot():
     return case
 
 
+def case_lane_carry():
+    # Fields that hold one value each, with coefficients chosen in the reference model so
+    # that at points whose neighbours all lie in the field, the low bits of the distance 1
+    # to 3 products make the lanes' accumulator trees carry into bit 6, and the sum lies
+    # within 64 of a rounding step of the Laplacian. A wrong carry there changes g by one.
+    # With nine planes that holds in plane 4, and P = 2 U keeps g equal to the velocity term.
+    value = -1136
+    case = gen_cases.Case("lane_carry", 1301, 2, 2, 9, scale=130, vel_scale=136, budget=256,
+                          image_base=0x1000_0000, coefficients=(373, 99, -3737, -2159, 9933))
+    settings = case.settings
+
+    def current(x, y, z):
+        return value
+
+    def previous(x, y, z):
+        return 2 * value
+
+    def velocity(x, y, z):
+        return 32000
+
+    case.records = {
+        "cur": gen_cases.encode_field(settings, settings.cur_base, current, settings.scale,
+                                      None, case.rng),
+        "prev": gen_cases.encode_field(settings, settings.prev_base, previous, settings.scale,
+                                       None, case.rng),
+        "vel": gen_cases.encode_field(settings, settings.vel_base, velocity, settings.vel_scale,
+                                      None, case.rng),
+    }
+    for records in case.records.values():
+        gen_cases.write_records(case.image, settings, records)
+    return case
+
+
 CASES = {
     "coefs_2x2": case_coefs_2x2,
     "rd_tables": case_rd_tables,
     "rate_burst": case_rate_burst,
     "prev_slot": case_prev_slot,
+    "lane_carry": case_lane_carry,
 }
 
 

@@ -886,6 +886,10 @@ module wse_tb;
     // Add a clean job with coefficients of every length, which the twelve runs leave no room for
     run_case("coefs_2x2");
 
+    // Add uniform fields whose low product bits carry into bit 6 of the accumulator trees
+    // next to a rounding step, in every lane
+    run_case("lane_carry");
+
     // Add SLVERR on the tables of a previous-field and a velocity record, which the
     // errors case leaves out
     mem.error_response = 2'b10;
