@@ -897,8 +897,8 @@ module wse_tb;
   endtask
 
   // Read error on the previous-field table that passes slot 10 of its descriptor ring
-  // Run prev_slot first after power-up: the ring's write pointer is reset only by rst_n and
-  // counts tables across jobs, so any earlier job would move the error to another slot.
+  // Run prev_slot first after power-up. The ring's write pointer is reset only by rst_n and
+  // counts tables across jobs, so an earlier job would move the error to another slot.
   task automatic test_errors();
     run_case("prev_slot");
     run_case("errors");
