@@ -57,6 +57,15 @@ extra memory settings below) all fall inside the job. The partition's own
 bench reaches the mutant with a stray token, which sets ``sts_error``, but
 the top leaves the partitions' ``sts_error`` unconnected.
 
+A copy of the testbench kept outside the project, which reads the design's
+internal signals, counted the cycles in which the enables of mutants 14 and
+30 differ from the original's. There were none in the twelve runs, nor in
+``stalls`` with read latencies up to 2,000 cycles and 70% of cycles without
+an R beat, nor in ``tiles_3x3`` with whole bursts at latencies up to 600
+cycles. With ``job_active`` left out of the other terms, the same count for
+mutant 14 gives 259 cycles in ``workload`` and 998 in ``reset_clk``, so the
+count does see the tokens and it is ``job_active`` that covers them.
+
 In mutant 17, bit 25 of the chain's last position is set in every cycle
 without a load, so the position no longer holds its word. The chain is
 loaded in capture phase 1 of every frame whose ``zypv`` bit is set, and the
@@ -89,9 +98,10 @@ depends on the jobs before it, and the specification sets no job length to
 the cycle, so no check of the ports can tell the two apart. With 30 the read
 side's enable is high in every cycle without an aux credit. Aux credits
 return only while ``job_active`` is high, so the mutant's enable is high
-whenever the original's is. The extra idle edges are not seen at the ports.
-In all twelve runs the job lengths, beat counts and STARVE_CYCLES are
-exactly those of the original. This was not proved.
+whenever the original's is (the count above found no aux credit outside a
+job). The extra idle edges are not seen at the ports. In all twelve runs the
+job lengths, beat counts and STARVE_CYCLES are exactly those of the
+original. This was not proved.
 
 Memory behaviour tried
 ----------------------
