@@ -58,13 +58,14 @@ bench reaches the mutant with a stray token, which sets ``sts_error``, but
 the top leaves the partitions' ``sts_error`` unconnected.
 
 A copy of the testbench kept outside the project, which reads the design's
-internal signals, counted the cycles in which the enables of mutants 14 and
-30 differ from the original's. There were none in the twelve runs, nor in
-``stalls`` with read latencies up to 2,000 cycles and 70% of cycles without
-an R beat, nor in ``tiles_3x3`` with whole bursts at latencies up to 600
-cycles. With ``job_active`` left out of the other terms, the same count for
-mutant 14 gives 259 cycles in ``workload`` and 998 in ``reset_clk``, so the
-count does see the tokens and it is ``job_active`` that covers them.
+internal signals, counted the cycles in which mutant 14 or 30 would drop a
+term that the original's clock enable holds (for 30, an aux credit with no
+other read-side work). There were none in the twelve runs, nor in ``stalls``
+with read latencies up to 2,000 cycles and 70% of cycles without an R beat,
+nor in ``tiles_3x3`` with whole bursts at latencies up to 600 cycles. With
+``job_active`` left out of the other terms, the same count for mutant 14
+gives 259 cycles in ``workload`` and 998 in ``reset_clk``, so the count does
+see the tokens and it is ``job_active`` that covers them.
 
 In mutant 17, bit 25 of the chain's last position is set in every cycle
 without a load, so the position no longer holds its word. The chain is
