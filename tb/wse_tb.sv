@@ -886,10 +886,22 @@ module wse_tb;
     // Add a clean job with coefficients of every length, which the twelve runs leave no room for
     run_case("coefs_2x2");
 
+    // Add uniform fields whose low product bits carry into bit 6 of the accumulator trees
+    // next to a rounding step, in every lane
+    run_case("lane_carry");
+
     // Add SLVERR on the tables of a previous-field and a velocity record, which the
     // errors case leaves out
     mem.error_response = 2'b10;
     run_case("rd_tables");
+  endtask
+
+  // Read error on the previous-field table that passes slot 10 of its descriptor ring
+  // Run prev_slot first after power-up. The ring's write pointer is reset only by rst_n and
+  // counts tables across jobs, so an earlier job would move the error to another slot.
+  task automatic test_errors();
+    run_case("prev_slot");
+    run_case("errors");
   endtask
 
   // Choose the run
@@ -910,7 +922,7 @@ module wse_tb;
       "tiles_1x2": run_case("tiles_1x2");
       "tiles_3x3": run_case("tiles_3x3");
       "width16":   test_width16();
-      "errors":    run_case("errors");
+      "errors":    test_errors();
       "wr_error":  run_case("wr_error");
       "reset_clk": test_reset_clk();
       "reset_apb": test_reset_apb();
