@@ -68,12 +68,14 @@ $(OUT)/4_cts.odb: $(OUT)/.cts.sum
 cts: $(OUT)/4_cts.odb
 
 # Global route, timing repair on it, antennas and detailed route
-ROUTE_SETTINGS = $(ROUTE_LAYER_ADJUSTMENT) $(SLEW_MARGIN) $(CAP_MARGIN) $(PORT_BUFFER) $(ANTENNA_MARGIN) $(SETUP_MARGIN) $(HOLD_MARGIN) $(DONT_USE)
-# A level that sets ROUTE_ECO = 1 then repairs slew and capacitance on the routed database with the mode
-# pins free, and the repaired database takes the stage's name. The routed one is kept as 5_2_detailed.odb.
+# MODE_PORTS lists ports under case analysis that the wire repair frees. A level that sets ROUTE_ECO = 1 then
+# repairs slew and capacitance on the routed database with them free, and the repaired database takes the
+# stage's name. The routed one is kept as 5_2_detailed.odb.
+MODE_PORTS ?=
+ROUTE_SETTINGS = $(ROUTE_LAYER_ADJUSTMENT) $(SLEW_MARGIN) $(CAP_MARGIN) $(PORT_BUFFER) $(ANTENNA_MARGIN) $(SETUP_MARGIN) $(HOLD_MARGIN) $(DONT_USE) \
+                 $(MODE_PORTS)
 ROUTE_ECO ?= 0
-ECO_SLEW_PINS ?=
-ECO_INPUTS = $(if $(filter 1,$(ROUTE_ECO)),flow/eco.tcl $(ECO_SLEW_PINS))
+ECO_INPUTS = $(if $(filter 1,$(ROUTE_ECO)),flow/eco.tcl)
 $(OUT)/.route.sum: $(OUT)/4_cts.odb FORCE
 	$(call content_sum,$(OUT)/4_cts.odb flow/route.tcl flow/read_constraints.tcl $(FUNC_SDC) flow/$(LEVEL).mk \
 	  $(ECO_INPUTS),$(ROUTE_SETTINGS))
@@ -94,7 +96,7 @@ route: $(OUT)/5_route.odb
 
 # Fill, final database, DEF, netlist and parasitics
 $(OUT)/.final.sum: $(OUT)/5_route.odb FORCE
-	$(call content_sum,$(OUT)/5_route.odb flow/finish.tcl flow/read_constraints.tcl $(FUNC_SDC),$(FILL_CELLS))
+	$(call content_sum,$(OUT)/5_route.odb flow/finish.tcl flow/read_constraints.tcl $(FUNC_SDC),$(FILL_CELLS) $(MODE_PORTS))
 
 $(OUT)/6_final.odb: $(OUT)/.final.sum
 	@echo "final layout of $(LEVEL)"

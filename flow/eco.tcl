@@ -1,9 +1,8 @@
 # Electrical ECO on the routed database
 
-# The flow times with scan_en and test_mode held by case analysis, so a net that they hold constant has no
-# slew and repair never sees it, while sign-off judges its slew all the same. This stage frees both pins,
-# repairs slew and capacitance on the extracted detailed routes, upsizes the drivers of the pins that
-# sign-off listed, and routes again only the nets that changed.
+# The flow times with the mode ports held by case analysis, so a net that they hold constant has no slew
+# and repair never sees it, while sign-off judges its slew all the same. This stage frees them, repairs slew
+# and capacitance on the extracted detailed routes, and routes again only the nets that changed.
 
 set_thread_count $::env(THREADS)
 read_db $::env(RESULTS_DIR)/5_route.odb
@@ -26,12 +25,17 @@ set_dont_use $::env(DONT_USE)
 set reports $::env(RESULTS_DIR)/reports
 file mkdir $reports
 
-# Free the mode pins
-unset_case_analysis [get_ports scan_en]
-unset_case_analysis [get_ports test_mode]
+# Free the mode ports
+foreach port $::env(MODE_PORTS) {
+    unset_case_analysis [get_ports $port]
+}
 
 # Extract the detailed routes and count the misses
+# The extraction reaches the timer only once its SPEF is read back. Without that, every net is timed with its
+# pins' load alone and no miss shows.
 extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+write_spef $::env(RESULTS_DIR)/5_eco_before.spef
+read_spef $::env(RESULTS_DIR)/5_eco_before.spef
 report_check_types -max_slew -max_capacitance -violators > $reports/5_eco_before.txt
 set misses_before [regexp -all -line {VIOLATED} [read [open $reports/5_eco_before.txt]]]
 puts "eco: $misses_before slew and capacitance misses on the detailed routes"
@@ -55,49 +59,6 @@ remove_fillers
 global_route -start_incremental
 repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
 
-# Upsize the drivers of the pins that sign-off found over the slew limit
-# The flow's timer puts these nets well inside the limit, so they are named from sign-off's own reports.
-# Each buffer or inverter that drives one takes the next size of at least twice its drive.
-set sizes {BUF {2 3 4 5 6f 8 10 12f 16f} INV {1 2 3 4 5 6 8 11 13}}
-set resized {}
-set pins_missing 0
-if {[info exists ::env(ECO_SLEW_PINS)] && $::env(ECO_SLEW_PINS) ne ""} {
-    set handle [open $::env(ECO_SLEW_PINS)]
-    set names [split [read $handle] \n]
-    close $handle
-    foreach name $names {
-        if {$name eq "" || [string match #* $name]} {
-            continue
-        }
-        set iterm [$block findITerm $name]
-        if {$iterm eq "NULL"} {
-            puts "eco: no pin $name in this netlist"
-            incr pins_missing
-            continue
-        }
-        set driver [[$iterm getNet] getFirstOutput]
-        set inst [$driver getInst]
-        if {[dict exists $resized [$inst getName]]} {
-            continue
-        }
-        set master [[$inst getMaster] getName]
-        if {![regexp {^(BUF|INV)x(\d+[a-z]*)_ASAP7_75t_(\w)$} $master -> kind size flavour]} {
-            puts "eco: $name is driven by [$inst getName] ($master), which is no buffer or inverter"
-            continue
-        }
-        set strength [scan $size %d]
-        set target $master
-        foreach candidate [dict get $sizes $kind] {
-            if {[scan $candidate %d] >= 2 * $strength} {
-                set target ${kind}x${candidate}_ASAP7_75t_$flavour
-                break
-            }
-        }
-        replace_cell [$inst getName] $target
-        dict set resized [$inst getName] 1
-        puts "eco: [$inst getName] from $master to $target for $name"
-    }
-}
 detailed_placement
 check_placement -verbose
 
@@ -110,11 +71,6 @@ foreach net [$block getNets] {
     set name [$net getName]
     set changed [expr {![dict exists $pins_before $name] ||
                        [dict get $pins_before $name] ne [lsort [lmap iterm [$net getITerms] {$iterm getId}]]}]
-    foreach iterm [$net getITerms] {
-        if {[dict exists $resized [[$iterm getInst] getName]]} {
-            set changed 1
-        }
-    }
     if {!$changed} {
         foreach iterm [$net getITerms] {
             set inst [$iterm getInst]
@@ -137,12 +93,13 @@ detailed_route -output_drc $reports/5_eco_drc.rpt -bottom_routing_layer $::env(M
 
 # Count the misses again
 extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+write_spef $::env(RESULTS_DIR)/5_eco_after.spef
+read_spef $::env(RESULTS_DIR)/5_eco_after.spef
+file delete $::env(RESULTS_DIR)/5_eco_before.spef $::env(RESULTS_DIR)/5_eco_after.spef
 report_check_types -max_slew -max_capacitance -violators > $reports/5_eco_after.txt
 set misses_after [regexp -all -line {VIOLATED} [read [open $reports/5_eco_after.txt]]]
 set file [open $reports/5_eco_summary.txt w]
 puts $file "misses_before $misses_before"
-puts $file "drivers_upsized [dict size $resized]"
-puts $file "listed_pins_missing $pins_missing"
 puts $file "nets_rerouted $rerouted"
 puts $file "misses_after $misses_after"
 close $file

@@ -38,7 +38,6 @@ report_checks -path_delay max -group_path_count 20 -sort_by_slack -fields {slew 
     > $reports/6_final_setup.txt
 report_checks -path_delay min -group_path_count 20 -sort_by_slack -fields {slew cap input_pins fanout} -digits 1 \
     > $reports/6_final_hold.txt
-report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/6_final_electrical.txt
 foreach corner {ss ff} {
     report_clock_latency -scenes $corner -digits 1 > $reports/6_final_latency_$corner.txt
     report_clock_skew -scenes $corner -digits 1 >> $reports/6_final_latency_$corner.txt
@@ -61,9 +60,14 @@ foreach inst [$block getInsts] {
         incr hold_buffers
     }
 }
+# Count the violations of the last detailed route, which is the ECO's where the level has one
+set drc_report $reports/5_route_drc.rpt
+if {$::env(ROUTE_ECO) == 1} {
+    set drc_report $reports/5_eco_drc.rpt
+}
 set drc_count 0
-if {[file exists $reports/5_route_drc.rpt]} {
-    set file [open $reports/5_route_drc.rpt]
+if {[file exists $drc_report]} {
+    set file [open $drc_report]
     set drc_count [regexp -all -line {^\s*violation type:} [read $file]]
     close $file
 }
@@ -77,4 +81,18 @@ puts $file [format "setup_tns_ps %.1f" [sta::total_negative_slack -max]]
 puts $file [format "hold_wns_ps %.1f" [sta::worst_slack -min]]
 puts $file [format "hold_tns_ps %.1f" [sta::total_negative_slack -min]]
 puts $file [format "route_drc %d" $drc_count]
+close $file
+
+# Report slew, capacitance and fanout with the mode ports free
+# A net that case analysis holds constant has no slew for the timer, and sign-off judges it all the same.
+foreach port $::env(MODE_PORTS) {
+    unset_case_analysis [get_ports $port]
+}
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/6_final_electrical.txt
+report_check_types -max_slew -scene ss -digits 1 > $reports/6_final_slew.txt
+set file [open $reports/6_final_electrical.txt]
+set misses [regexp -all -line {VIOLATED} [read $file]]
+close $file
+set file [open $reports/6_final_summary.txt a]
+puts $file [format "electrical_misses %d" $misses]
 close $file

@@ -41,9 +41,19 @@ set overflow [route_globally $reports/5_first_congestion.rpt]
 puts "routing: $overflow tracks of overflow on the first global route"
 
 # Repair timing on the global routes
-# Slew and capacitance get a margin here, because detailed routes come out longer than global ones.
+# Slew and capacitance get a margin here, because detailed routes come out longer than global ones. The
+# mode ports are freed for the wire repair, because a net that case analysis holds constant has no slew for
+# the timer and would go unrepaired. The constraints are then read again for timing repair.
 estimate_parasitics -global_routing
+foreach port $::env(MODE_PORTS) {
+    unset_case_analysis [get_ports $port]
+}
 repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
+if {[llength $::env(MODE_PORTS)]} {
+    source flow/read_constraints.tcl
+    set_propagated_clock [all_clocks]
+    estimate_parasitics -global_routing
+}
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
 

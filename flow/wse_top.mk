@@ -60,11 +60,12 @@ ROUTE_LAYER_ADJUSTMENT = 0
 # 0.32 ns limit, after repair with 15% in hand on the global routes, so the top keeps 30%.
 SLEW_MARGIN            = 30
 
-# Sign-off found 50 pins over the slew limit at SS (up to 0.49 ns), on nets that the flow's timer puts well
-# inside it. The routed top is repaired once more with the mode pins free, and the drivers of the pins that
-# sign-off listed are upsized.
+# Mode pins
+# Case analysis holds scan_en and test_mode constant, and the timer gives a constant net no slew, while
+# sign-off judges those nets all the same. The routing stage frees these ports for its wire repair, and
+# the routed top is repaired once more with them free.
+MODE_PORTS             = scan_en test_mode
 ROUTE_ECO              = 1
-ECO_SLEW_PINS          = eco/wse_top_slew_pins.txt
 
 # Pictures
 PICTURE_WIDTH     = 2400
