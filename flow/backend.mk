@@ -32,6 +32,10 @@ MEMORY_TAP_BUFFER    = BUFx12f_ASAP7_75t_L
 MEMORY_TAP_DELAY     = 40
 MEMORY_TAP_PS_PER_UM = 0.1
 
+# Hold repair
+# HOLD_PADDING = 0 keeps hold repair to the endpoints that miss the hold margin.
+HOLD_PADDING        ?= 1
+
 # Routing
 ROUTE_LAYER_ADJUSTMENT ?= 0.1
 SLEW_MARGIN            ?= 15
@@ -54,7 +58,8 @@ EMPTY_CELLS   = $(MEMORY_MASTERS)
 # Clock tree, memory taps and repair at both corners
 CTS_SETTINGS = $(CTS_ROOT_BUFFER) $(CTS_BUFFERS) $(CTS_CLUSTER_SIZE) $(CTS_CLUSTER_DIAMETER) $(SETUP_MARGIN) \
                $(HOLD_MARGIN) $(CLOCK_PORT) $(PARTITION_MASTERS) $(PARTITION_CLOCK_PIN) $(ROOT_DELAY_BUFFER) \
-               $(ROOT_DELAY_STEP) $(MEMORY_MASTERS) $(MEMORY_CLOCK_LEAD) $(MEMORY_TAP_BUFFER) $(MEMORY_TAP_DELAY) $(MEMORY_TAP_PS_PER_UM)
+               $(ROOT_DELAY_STEP) $(MEMORY_MASTERS) $(MEMORY_CLOCK_LEAD) $(MEMORY_TAP_BUFFER) $(MEMORY_TAP_DELAY) $(MEMORY_TAP_PS_PER_UM) \
+               $(HOLD_REPAIR_ARGS)
 $(OUT)/.cts.sum: $(OUT)/3_place.odb FORCE
 	$(call content_sum,$(OUT)/3_place.odb flow/cts.tcl flow/partition_taps.tcl flow/scan_order.tcl \
 	  flow/read_constraints.tcl flow/report.tcl $(FUNC_SDC) \
@@ -73,7 +78,7 @@ cts: $(OUT)/4_cts.odb
 # stage's name. The routed one is kept as 5_2_detailed.odb.
 MODE_PORTS ?=
 ROUTE_SETTINGS = $(ROUTE_LAYER_ADJUSTMENT) $(SLEW_MARGIN) $(CAP_MARGIN) $(PORT_BUFFER) $(ANTENNA_MARGIN) $(SETUP_MARGIN) $(HOLD_MARGIN) $(DONT_USE) \
-                 $(MODE_PORTS)
+                 $(MODE_PORTS) $(HOLD_REPAIR_ARGS)
 ROUTE_ECO ?= 0
 ECO_INPUTS = $(if $(filter 1,$(ROUTE_ECO)),flow/eco.tcl)
 $(OUT)/.route.sum: $(OUT)/4_cts.odb FORCE

@@ -55,7 +55,7 @@ if {[llength $::env(MODE_PORTS)]} {
     estimate_parasitics -global_routing
 }
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
-repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
+repair_timing -hold -hold_margin $::env(HOLD_MARGIN) {*}$::env(HOLD_REPAIR_ARGS)
 
 # Buffer ports that still meet logic
 # Hold repair puts a buffer on most inputs, but a port that meets hold and reaches a gate keeps none.

@@ -67,5 +67,8 @@ SLEW_MARGIN            = 30
 MODE_PORTS             = scan_en test_mode
 ROUTE_ECO              = 1
 
+# Hold repair
+HOLD_PADDING      = 0
+
 # Pictures
 PICTURE_WIDTH     = 2400
