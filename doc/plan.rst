@@ -498,9 +498,18 @@ partitions' registers (the pin's arrival plus the insertion delay of the
 partition's timing view). Because the chain is common, it adds no derate
 to paths between the top's registers. In the routed top the partitions'
 pins arrive at 250 to 262 ps at SS, their registers at 578 to 590 ps, and
-the top's registers at a mean of 572 ps after four delay stages. The SRAMs are on taps ahead of
-their input registers. ``pclk`` enters at the north edge and stays in the
-APB region.
+the top's registers at a mean of 572 ps after four delay stages. ``pclk``
+enters at the north edge and stays in the APB region.
+
+The top's SRAMs are on taps ahead of their input registers, aimed at the
+clock tree stage at 45 ps ahead of the registers' mean arrival at SS. At
+FF, where the SRAM's fixed 50 ps hold time binds, a lead is about half as
+long. In the routed top ``u_wcb_ram`` leads by 56 ps at SS and 30 ps at FF,
+and ``u_rtn_ram0`` by 49 and 20 ps. That is enough: the write-combining
+buffer's input pins meet hold by 12.8 ps at FF, its read path keeps 98.6 ps
+of setup at SS, and the three SRAMs' pins take six hold cells in all.
+``u_rtn_ram1`` leads by 28 ps at SS, and its pins meet hold by 166.9 ps at
+FF.
 
 After the tree, each scan chain keeps its elements and its last element,
 and the rest are linked again leaf net by leaf net, nearest first. Two
