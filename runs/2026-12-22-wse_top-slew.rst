@@ -87,6 +87,10 @@ detailed-route DRC                  0                    0
 The worst pin in both timers is now the same net, the output
 ``u_part1/scan_out[1]`` (289.1 ps in sign-off, 289.6 ps at the input of
 the buffer behind it in the flow). The ECO found nothing left to repair,
-yet it still routes ten nets again, so it was kept as a check for now.
+yet it still routes ten nets again, so it was kept as a check for now. Run
+3 of the record "Hold buffers at the top", which adds the change to hold
+repair, gave the same: no miss in the flow or in sign-off
+(``build/so_h3_3``), worst 289.0 ps at SS on the same pin, and an ECO that
+found and routed nothing.
 ``SLEW_MARGIN = 30`` was set for long nets in the column that were most
 likely these same nets; it was left as it is and not tried lower.
