@@ -67,9 +67,10 @@ the margin (the option that this maps to stands in ``tools/tools.mk``). The
 partition keeps the padding.
 
 The input ports need real buffers. Their input delay counts from the
-register nearest the mean clock arrival, which meets the ``u_rd_gate``
-branch only at the root, so the 5% derates of both whole paths apply with
-no pessimism removed. On ``axi_rdata[5]`` at FF the reference register is
+register nearest the mean clock arrival. Its clock shares the first 127 ps
+(at FF) of the tree with the ``u_rd_gate`` branch, but the timer removes no
+pessimism between a reference register and a capturing one, so the 5%
+derates of both whole clock paths apply. On ``axi_rdata[5]`` at FF the reference register is
 clocked at 284.8 ps early and ``beat_data[5]`` at 311.6 ps late, so the path
 needs about 42 ps, and at SS about 58 ps.
 
@@ -115,9 +116,25 @@ output ports and logic           97         38
 By clock branch in run 3: ``u_rd_gate`` 1,653, ``u_wr_gate`` 1,175, packer
 queue entry gates 245, other clock gates 134, ungated 132, none 38.
 
-Power was not measured for run 3 when this record was written. The last
-whole sign-off gives 399.4 mW for the engine under load, and the project's
-own power check 31.4 mW under load and 2.1 mW idle for the top's own cells.
+``signoff run signoff/wse_top.toml --only power -j 4 --out
+build/so_h3_3p`` passed on run 3, over the same load window of the
+workload (6,887 to 11,584 ns). Run alone, the check takes the partitions'
+power from their Liberty views only (26.2 mW), where the whole run had
+365.3 mW for them, so only the top's own cells compare:
+
+=============================== ============ ============
+top's own cells, under load     before       run 3
+=============================== ============ ============
+total (less the macros)         34.09 mW     33.98 mW
+clock                           7.12 mW      7.12 mW
+sequential                      14.82 mW     14.83 mW
+combinational                   12.14 mW     12.04 mW
+leakage, whole design           0.417 mW     0.416 mW
+=============================== ============ ============
+
+Idle power was not measured for run 3. The project's own power check gave
+2.1 mW idle for the top's own cells on the last pass; it was not run again,
+because its simulations take most of an hour.
 
 A trial that also aimed the memory taps at FF (run 2, with this change)
 ended with setup at -10.1 ps at SS on ``u_dispatch.g_unpack[2]`` and hold at
