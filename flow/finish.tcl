@@ -60,6 +60,7 @@ foreach inst [$block getInsts] {
         incr hold_buffers
     }
 }
+
 # Count the violations of the last detailed route, which is the ECO's where the level has one
 set drc_report $reports/5_route_drc.rpt
 if {$::env(ROUTE_ECO) == 1} {
