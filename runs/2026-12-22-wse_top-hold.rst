@@ -136,6 +136,20 @@ Idle power was not measured for run 3. The project's own power check gave
 2.1 mW idle for the top's own cells on the last pass; it was not run again,
 because its simulations take most of an hour.
 
+The project's flat timing check (``make check-flat``) was killed by the
+kernel in both sessions when the machine ran out of memory, so it failed
+without a verdict. Its FF session was then run alone, by the check's own
+script with only that session, on four threads (11.6 minutes, 9.0 GB)::
+
+    hold ff: WNS 4.8 ps, TNS 0.0 ps, 0 of 209294 endpoints failing
+    hold ff partition to top       26.4 ps  u_part3/out_need[3]$_DFFE_PP_/QN -> u_pack.g_queue[3].u_queue.in_token[259]$_DFF_P_/D
+    hold ff inside the top          4.8 ps  u_pack.g_queue[2].u_queue.g_entry[2].word_inverted[112]$_DFF_P_/QN -> u_pack.g_queue[2].u_queue.g_entry[3].word_inverted[112]$_DFF_P_/SI
+    PASS flat: hold ff WNS 4.8 ps, 0 driven nets without parasitics
+
+The SS session (setup and hold) was run alone the same way and was killed
+again for want of memory after 6.2 minutes, so flat setup and SS hold were
+not checked on this layout.
+
 A trial that also aimed the memory taps at FF (run 2, with this change)
 ended with setup at -10.1 ps at SS on ``u_dispatch.g_unpack[2]`` and hold at
 -19.5 ps at FF on ``axi_awaddr`` outputs in the flow's own timing, and was
