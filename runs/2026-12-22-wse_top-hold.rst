@@ -113,6 +113,10 @@ register to SRAM pin             96         6
 output ports and logic           97         38
 ================================ ========== ==========
 
+Setup slack at SS fell by 27 ps in sign-off. The worst path is now the
+write data into ``u_rtn_ram1`` (``wd_in[133]``, +68.6 ps), where it was
++147.5 ps before; why it lost time was not traced.
+
 By clock branch in run 3: ``u_rd_gate`` 1,653, ``u_wr_gate`` 1,175, packer
 queue entry gates 245, other clock gates 134, ungated 132, none 38.
 
