@@ -32,6 +32,10 @@ MEMORY_TAP_BUFFER    = BUFx12f_ASAP7_75t_L
 MEMORY_TAP_DELAY     = 40
 MEMORY_TAP_PS_PER_UM = 0.1
 
+# Hold repair
+# HOLD_PADDING = 0 keeps hold repair to the endpoints that miss the hold margin.
+HOLD_PADDING        ?= 1
+
 # Routing
 ROUTE_LAYER_ADJUSTMENT ?= 0.1
 SLEW_MARGIN            ?= 15
@@ -54,7 +58,8 @@ EMPTY_CELLS   = $(MEMORY_MASTERS)
 # Clock tree, memory taps and repair at both corners
 CTS_SETTINGS = $(CTS_ROOT_BUFFER) $(CTS_BUFFERS) $(CTS_CLUSTER_SIZE) $(CTS_CLUSTER_DIAMETER) $(SETUP_MARGIN) \
                $(HOLD_MARGIN) $(CLOCK_PORT) $(PARTITION_MASTERS) $(PARTITION_CLOCK_PIN) $(ROOT_DELAY_BUFFER) \
-               $(ROOT_DELAY_STEP) $(MEMORY_MASTERS) $(MEMORY_CLOCK_LEAD) $(MEMORY_TAP_BUFFER) $(MEMORY_TAP_DELAY) $(MEMORY_TAP_PS_PER_UM)
+               $(ROOT_DELAY_STEP) $(MEMORY_MASTERS) $(MEMORY_CLOCK_LEAD) $(MEMORY_TAP_BUFFER) $(MEMORY_TAP_DELAY) $(MEMORY_TAP_PS_PER_UM) \
+               $(HOLD_REPAIR_ARGS)
 $(OUT)/.cts.sum: $(OUT)/3_place.odb FORCE
 	$(call content_sum,$(OUT)/3_place.odb flow/cts.tcl flow/partition_taps.tcl flow/scan_order.tcl \
 	  flow/read_constraints.tcl flow/report.tcl $(FUNC_SDC) \
@@ -68,12 +73,14 @@ $(OUT)/4_cts.odb: $(OUT)/.cts.sum
 cts: $(OUT)/4_cts.odb
 
 # Global route, timing repair on it, antennas and detailed route
-ROUTE_SETTINGS = $(ROUTE_LAYER_ADJUSTMENT) $(SLEW_MARGIN) $(CAP_MARGIN) $(PORT_BUFFER) $(ANTENNA_MARGIN) $(SETUP_MARGIN) $(HOLD_MARGIN) $(DONT_USE)
-# A level that sets ROUTE_ECO = 1 then repairs slew and capacitance on the routed database with the mode
-# pins free, and the repaired database takes the stage's name. The routed one is kept as 5_2_detailed.odb.
+# MODE_PORTS lists ports under case analysis that the wire repair frees. A level that sets ROUTE_ECO = 1 then
+# repairs slew and capacitance on the routed database with them free, and the repaired database takes the
+# stage's name. The routed one is kept as 5_2_detailed.odb.
+MODE_PORTS ?=
+ROUTE_SETTINGS = $(ROUTE_LAYER_ADJUSTMENT) $(SLEW_MARGIN) $(CAP_MARGIN) $(PORT_BUFFER) $(ANTENNA_MARGIN) $(SETUP_MARGIN) $(HOLD_MARGIN) $(DONT_USE) \
+                 $(MODE_PORTS) $(HOLD_REPAIR_ARGS)
 ROUTE_ECO ?= 0
-ECO_SLEW_PINS ?=
-ECO_INPUTS = $(if $(filter 1,$(ROUTE_ECO)),flow/eco.tcl $(ECO_SLEW_PINS))
+ECO_INPUTS = $(if $(filter 1,$(ROUTE_ECO)),flow/eco.tcl)
 $(OUT)/.route.sum: $(OUT)/4_cts.odb FORCE
 	$(call content_sum,$(OUT)/4_cts.odb flow/route.tcl flow/read_constraints.tcl $(FUNC_SDC) flow/$(LEVEL).mk \
 	  $(ECO_INPUTS),$(ROUTE_SETTINGS))
@@ -94,7 +101,7 @@ route: $(OUT)/5_route.odb
 
 # Fill, final database, DEF, netlist and parasitics
 $(OUT)/.final.sum: $(OUT)/5_route.odb FORCE
-	$(call content_sum,$(OUT)/5_route.odb flow/finish.tcl flow/read_constraints.tcl $(FUNC_SDC),$(FILL_CELLS))
+	$(call content_sum,$(OUT)/5_route.odb flow/finish.tcl flow/read_constraints.tcl $(FUNC_SDC),$(FILL_CELLS) $(MODE_PORTS))
 
 $(OUT)/6_final.odb: $(OUT)/.final.sum
 	@echo "final layout of $(LEVEL)"
