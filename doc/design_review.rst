@@ -106,9 +106,13 @@ Findings
      - With the SRAMs on the register tree, each SRAM input needed 3 to 5
        hold cells (2,400 to 4,000 per level), absent from the budgets.
      - medium
-     - Each SRAM is clocked 40 to 50 ps ahead of its input registers, and
-       the remaining hold cells count in the budgets.
-     - Routed runs: hold-cell count per level in the run records.
+     - Each SRAM is clocked ahead of its input registers, aimed at 45 ps
+       at SS by the clock tree stage, and the remaining hold cells count in
+       the budgets. The routed leads are shorter at FF, so the hold and
+       setup slack at the SRAM pins judge them.
+     - Routed runs: hold-cell count per level in the run records; the
+       routed leads and the slack at the SRAM pins in the record "Clock lead of the
+       top's SRAMs".
    * - R13
      - Side runs were undercounted, so traffic was about 1.05 beats a cycle
        and a 5.5-bit budget had no margin on a shared channel.
