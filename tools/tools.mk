@@ -17,3 +17,6 @@ RUN_EQUIVALENCE = tools/equivalence.sh
 
 # Versions
 TOOL_VERSIONS = $(SYNTHESIS) --version && $(LAYOUT) -version && $(SIMULATOR) --version && $(EQUIVALENCE) --version
+
+# Hold repair that pads only the ends under the margin, and keeps no slack in hand at the others
+HOLD_MISSED_ONLY = -hold_missed_only
