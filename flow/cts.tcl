@@ -213,6 +213,13 @@ source flow/scan_order.tcl
 detailed_placement
 estimate_parasitics -placement
 
+# Choose the port reference again on the estimated wires
+# The port budgets count from the register nearest the mean clock arrival. Chosen before the wires were
+# estimated, that register changed from stage to stage, and each stage padded the input paths for hold
+# against its own choice.
+source flow/read_constraints.tcl
+set_propagated_clock [all_clocks]
+
 # Repair wires, setup and hold at both corners
 repair_design
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN)

@@ -33,6 +33,10 @@ extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
 write_spef $::env(RESULTS_DIR)/6_final.spef
 read_spef $::env(RESULTS_DIR)/6_final.spef
 
+# Choose the port reference again on the extracted wires, as sign-off does
+source flow/read_constraints.tcl
+set_propagated_clock [all_clocks]
+
 # Report
 report_checks -path_delay max -group_path_count 20 -sort_by_slack -fields {slew cap input_pins fanout} -digits 1 \
     > $reports/6_final_setup.txt

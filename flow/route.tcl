@@ -43,6 +43,8 @@ puts "routing: $overflow tracks of overflow on the first global route"
 # Repair timing on the global routes
 # Slew and capacitance get a margin here, because detailed routes come out longer than global ones.
 estimate_parasitics -global_routing
+source flow/read_constraints.tcl
+set_propagated_clock [all_clocks]
 repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
