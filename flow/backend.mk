@@ -11,7 +11,8 @@ CTS_BUFFERS          = BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L
 CTS_CLUSTER_SIZE     = 20
 CTS_CLUSTER_DIAMETER = 40
 SETUP_MARGIN         = 10
-HOLD_MARGIN          = 10
+HOLD_MARGIN         ?= 10
+HOLD_REPAIR_OPTIONS ?=
 
 # Partition clock taps
 # Each partition is fed from a buffer beside its clock pin, and the top's tree waits behind a chain of
@@ -53,7 +54,7 @@ EMPTY_CELLS   = $(MEMORY_MASTERS)
 
 # Clock tree, memory taps and repair at both corners
 CTS_SETTINGS = $(CTS_ROOT_BUFFER) $(CTS_BUFFERS) $(CTS_CLUSTER_SIZE) $(CTS_CLUSTER_DIAMETER) $(SETUP_MARGIN) \
-               $(HOLD_MARGIN) $(CLOCK_PORT) $(PARTITION_MASTERS) $(PARTITION_CLOCK_PIN) $(ROOT_DELAY_BUFFER) \
+               $(HOLD_MARGIN) $(HOLD_REPAIR_OPTIONS) $(CLOCK_PORT) $(PARTITION_MASTERS) $(PARTITION_CLOCK_PIN) $(ROOT_DELAY_BUFFER) \
                $(ROOT_DELAY_STEP) $(MEMORY_MASTERS) $(MEMORY_CLOCK_LEAD) $(MEMORY_TAP_BUFFER) $(MEMORY_TAP_DELAY) $(MEMORY_TAP_PS_PER_UM)
 $(OUT)/.cts.sum: $(OUT)/3_place.odb FORCE
 	$(call content_sum,$(OUT)/3_place.odb flow/cts.tcl flow/partition_taps.tcl flow/scan_order.tcl \
@@ -68,7 +69,8 @@ $(OUT)/4_cts.odb: $(OUT)/.cts.sum
 cts: $(OUT)/4_cts.odb
 
 # Global route, timing repair on it, antennas and detailed route
-ROUTE_SETTINGS = $(ROUTE_LAYER_ADJUSTMENT) $(SLEW_MARGIN) $(CAP_MARGIN) $(PORT_BUFFER) $(ANTENNA_MARGIN) $(SETUP_MARGIN) $(HOLD_MARGIN) $(DONT_USE)
+ROUTE_SETTINGS = $(ROUTE_LAYER_ADJUSTMENT) $(SLEW_MARGIN) $(CAP_MARGIN) $(PORT_BUFFER) $(ANTENNA_MARGIN) $(SETUP_MARGIN) $(HOLD_MARGIN) \
+                 $(HOLD_REPAIR_OPTIONS) $(DONT_USE)
 # A level that sets ROUTE_ECO = 1 then repairs slew and capacitance on the routed database with the mode
 # pins free, and the repaired database takes the stage's name. The routed one is kept as 5_2_detailed.odb.
 ROUTE_ECO ?= 0

@@ -47,7 +47,7 @@ source flow/read_constraints.tcl
 set_propagated_clock [all_clocks]
 repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
-repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
+repair_timing -hold -hold_margin $::env(HOLD_MARGIN) {*}$::env(HOLD_REPAIR_OPTIONS)
 
 # Buffer ports that still meet logic
 # Hold repair puts a buffer on most inputs, but a port that meets hold and reaches a gate keeps none.

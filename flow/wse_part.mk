@@ -44,5 +44,13 @@ SPARE_HOTSPOT_SETS = 4
 # Placement
 PLACE_DENSITY     = 0.62
 
+# Hold repair
+# Pad only the ends that miss the hold margin. By default the repair also keeps slack in hand at ends that
+# meet it, which left most padded ends about 20 ps past the margin at sign-off. The margin then carries alone
+# what extraction takes from the global routes' estimate (up to 9 ps on port paths) and the 4 to 6 ps that
+# hold inside the partition loses in flat timing.
+HOLD_REPAIR_OPTIONS = $(HOLD_MISSED_ONLY)
+HOLD_MARGIN         = 15
+
 # Pictures
 PICTURE_WIDTH     = 1200
