@@ -183,5 +183,6 @@ and was left out, so the idle figure above is an estimate. Placement and
 the floorplan did not change (``3_place.def`` is the same file as
 main's), so the floorplan check was not run again. The layouts were built
 before two comments in ``flow/cts.tcl`` and ``flow/wse_part.mk`` were
-reworded. Clocking the input registers earlier and a larger SRAM lead were
+reworded. The partition, built again from the committed files, gave the
+same routed database, so its final stages did not run again. Clocking the input registers earlier and a larger SRAM lead were
 not tried.
