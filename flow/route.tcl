@@ -43,8 +43,11 @@ puts "routing: $overflow tracks of overflow on the first global route"
 # Repair timing on the global routes
 # Slew and capacitance get a margin here, because detailed routes come out longer than global ones. The
 # mode ports are freed for the wire repair, because a net that case analysis holds constant has no slew for
-# the timer and would go unrepaired. The constraints are then read again for timing repair.
+# the timer and would go unrepaired. The constraints are then read again for timing repair. They are read
+# once before as well, so that the port budgets count from a reference register chosen on these wires.
 estimate_parasitics -global_routing
+source flow/read_constraints.tcl
+set_propagated_clock [all_clocks]
 foreach port $::env(MODE_PORTS) {
     unset_case_analysis [get_ports $port]
 }
