@@ -33,3 +33,12 @@ date,check,level,stage,result,figure,record
 2026-12-21,floorplan,both,3_place,PASS,54.0% and 52.0% at the floorplan channels 10.79 um spares 2.52% and 2.40%,2026-12-21-signoff-pass-3.rst
 2026-12-21,ir,engine,6_final,PASS,worst rails 0.55% + 1.17% = 1.72% against 2%,2026-12-21-signoff-pass-3.rst
 2026-12-21,flat,engine,6_final,PASS,setup +43.4 ps SS hold +17.8 ps SS +7.8 ps FF,2026-12-21-signoff-pass-3.rst
+2026-12-22,mutants,wse_part,rtl,PASS,28 of 30 and 18 of 20 by the design testbench alone,2026-12-22-partition-mutants.rst
+2026-12-22,mutants,wse_top,rtl,OPEN,25 of 30 and 18 of 20; second draw 27 of 30 with the new cases,2026-12-22-top-mutants.rst
+2026-12-22,handoff read-back,both,6_final,PASS,14 sessions; 986 and 777 ports agree; 0 unannotated nets,2026-12-22-handoff.rst
+2026-12-22,handoff read-back bad views,wse_part,6_final,FAIL as required,renamed out_credit and SS view as FF caught,2026-12-22-handoff.rst
+2026-12-22,views against flat,engine,6_final,recorded,partition-pin paths within 3.2 ps of flat and at most 0.2 ps optimistic,2026-12-22-handoff.rst
+2026-12-22,floorplan,wse_top,3_place,PASS,after the mode-pin and hold changes,2026-12-22-wse_top-hold.rst
+2026-12-22,spares,wse_top,3_place,PASS,after the mode-pin and hold changes,2026-12-22-wse_top-hold.rst
+2026-12-22,flat,engine,6_final,FAIL,top hold change: both sessions out of memory; FF alone +4.8 ps hold,2026-12-22-wse_top-hold.rst
+2026-12-22,flat,engine,6_final,PASS,partition hold change: setup +41.3 ps SS hold +30.3 ps SS +9.9 ps FF,2026-12-22-wse_part-hold.rst

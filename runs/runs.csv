@@ -43,3 +43,10 @@ date,level,stage,setup_wns_ps,setup_tns_ps,hold_wns_ps,overflow,drc,cell_area_um
 2026-12-21,wse_top,6_final,87.8,0.0,7.8,0,0,17000.0,2026-12-21-signoff-pass-2.rst
 2026-12-21,wse_part,6_final,26.5,0.0,10.7,0,0,14323.1,2026-12-21-signoff-pass-3.rst
 2026-12-21,wse_top,6_final,87.8,0.0,7.8,0,0,17000.0,2026-12-21-signoff-pass-3.rst
+2026-12-22,wse_top,6_final,68.7,0.0,8.9,0,0,17023.7,2026-12-22-wse_top-slew.rst
+2026-12-22,wse_top,6_final,-10.1,-31.3,-19.5,0,0,16628.4,2026-12-22-wse_top-hold.rst
+2026-12-22,wse_top,6_final,35.7,0.0,4.9,0,0,16704.7,2026-12-22-wse_top-hold.rst
+2026-12-22,wse_part,5_route,8.8,0.0,13.2,0,0,,2026-12-22-wse_part-hold.rst
+2026-12-22,wse_part,6_final,21.3,0.0,6.9,0,0,14291.8,2026-12-22-wse_part-hold.rst
+2026-12-22,wse_top,6_final,60.5,0.0,9.9,0,0,16939.8,2026-12-22-wse_part-hold.rst
+2026-12-22,wse_part,3_place,20.1,0.0,18.7,0,not routed,13903.4,2026-12-22-wse_part-island.rst
