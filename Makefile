@@ -189,11 +189,12 @@ check-floorplan-fails: $(BUILD)/wse_part/1_synth.v
 # Every level is built to GDS, the partition first with its final views. The partition's whole sign-off run
 # then goes side by side with the top's layout, and the top's run follows; the project's own checks come last,
 # on the final netlists. Every step runs even after a failure, and the target fails if any did. Each level
-# is judged at the release bars and its figures are written to runs/signoff.csv. The cores are pinned: the
-# partition's run takes SIGNOFF_CORES beside the layout's THREADS, and the top's run takes SIGNOFF_TOP_CORES
-# alone.
+# is judged at the release bars, which compare its figures with runs/signoff.csv. The sign-off writes that
+# record only in a run of its own: after a change that moves the figures, run make signoff
+# SIGNOFF_FLAGS=--record and commit the file. The cores are pinned: the partition's run takes SIGNOFF_CORES
+# beside the layout's THREADS, and the top's run takes SIGNOFF_TOP_CORES alone.
 SIGNOFF_LEVELS = wse_part wse_top
-SIGNOFF_FLAGS ?= --release --record
+SIGNOFF_FLAGS ?= --release
 SIGNOFF_CORES = 10
 SIGNOFF_TOP_CORES = 14
 OWN_CHECK_STAGES = RESET_STAGE=6_final SCAN_STAGE=6_final SPARE_STAGE=6_final POWER_STAGE=6_final
