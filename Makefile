@@ -224,5 +224,6 @@ clean-level:
 tool-versions:
 	@$(TOOL_VERSIONS)
 include flow/backend.mk
+include eco/revb.mk
 include checks/checks.mk
 include flow/reports.mk
