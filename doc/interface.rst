@@ -132,7 +132,9 @@ port                width dir    use
 ``out_valid``       1     out    an encoded block
 ``out_bidx``        6     out
 ``out_exp``         8     out
-``out_need``        5     out    needed width, 0 to 16
+``out_need``        5     out    needed width, 0 to 16; in revision B
+                                 0 for every block with ``out_exp``
+                                 below 128
 ``out_mant``        256   out    normalized mantissas, as ``cur_mant``
 ``out_credit``      1     in     one pulse for each token the top takes
 ``cfg_start``       1     in     one-cycle pulse at job start
@@ -196,7 +198,34 @@ bit name          meaning
 6   REFUSED       a start or a setting write was refused while BUSY;
                   cleared by an accepted start
 7   SYNCED        the ``pclk`` side holds the ``clk`` side's state
+8   STARVED       revision B: a partition was starved in the middle of a
+                  group since the last start or reset (below); reads 0 in
+                  revision A
 === ============= ==========================================================
+
+STARVED is set in every ``clk`` cycle that STARVE_CYCLES counts, that is
+while the lanes of some active partition wait for input in the middle of a
+group (``sts_starve``). The wait for a job's first planes, a partition with
+no tile in the group, and idle never set it. It is cleared by an accepted
+start, by ``rst_n`` alone and by ``presetn`` alone, and by nothing else, so
+reads and writes leave it as it is.
+
+Unlike DONE and the error bits, STARVED crosses to ``pclk`` through a
+synchronizer of its own, so you can see it while the job still runs:
+
+- It reads 1 in an access that completes at the fourth rising ``pclk``
+  edge after the first starve cycle or later. Every starve is followed by at least one plane of computation
+  before the job can end, so a STATUS read that returns a job's DONE also
+  returns that job's final STARVED.
+- It reads 0 from the cycle after an accepted start, as BUSY reads 1.
+- After ``rst_n`` alone it reads 0 in an access that completes at the
+  fourth rising ``pclk`` edge after ``rst_n`` falls or later, so an access
+  in the first cycle after ``rst_n`` rises reads 0 once ``rst_n`` has been
+  low for four ``pclk`` cycles (40 ns).
+- After ``presetn`` alone it reads 0 from the first access on, because it
+  reads 0 until SYNCED. The ``clk`` side also holds it clear until it sees
+  SYNCED, so a job that runs across the reset records only its starves
+  after SYNCED.
 
 Access outcomes
 ---------------

@@ -587,3 +587,83 @@ The RTL of both levels is frozen at commit ``dbaa334`` (AXI register
 slices on the address channels). From then on, an RTL change needs a reason
 from a sign-off report, a review finding or a failing test, named in its
 commit, and the sign-off runs of the levels that it touches are repeated.
+
+Revision B
+----------
+
+Revision B is revision A with two changes, each made as a metal-only change
+from the spare cells of revision A's routed layout. Its RTL is revision A's
+with the patches in ``eco/`` applied, which ``make revb`` does in
+``build/revb``. Everything else in this specification holds for both
+revisions.
+
+Exponent floor
+~~~~~~~~~~~~~~
+
+The encoder flushes every block whose exponent is below 128. After step 2
+of "Encoding", a block with ``e < 128`` is emitted with ``need = 0``, its
+exponent ``e`` and its mantissas from step 3. A block with ``e >= 128``,
+including one at exactly 128, is encoded as in revision A. An all-zero block
+has ``e = 0`` and is flushed as before.
+
+The rate controller then gives the block ``w = 0``, which costs no credit,
+so ``c = min(c + b, 512)``. The width table holds 0 for the block, and the
+record holds its 8-bit exponent ``e`` and no bit planes, so the block reads
+as all zeros. Because ``|m| <= 2^15`` and ``e <= 127``, no value of a flushed
+block was above 1 in magnitude. The floor has no setting, so you choose the
+field's scale ``S`` with it in mind: with ``S = 140``, as in the testbench's
+workload, a block is flushed when its largest ``g_j`` needs fewer than 4 bits
+(2 of the workload's 4,608 blocks).
+
+The floor can only lower a record's size, so the traffic and throughput
+figures of "Budgets" hold as they are.
+
+Starve flag
+~~~~~~~~~~~
+
+STATUS bit 8, STARVED, is set when tile dispatch has starved a partition in
+the middle of a group, in any cycle that STARVE_CYCLES counts. It stays set
+until the next accepted start or either reset. Its rules are in *Exuma-WSE
+interface*, section "APB registers".
+
+Metal-only changes
+~~~~~~~~~~~~~~~~~~
+
+Each change attaches only to register outputs and a port of revision A's
+netlist, which keep their names through synthesis and layout. The
+netlist's flip-flops and the spare scan flop have only a QN output, so an
+inverter is counted wherever a register's true value is needed or a new
+register must hold the same polarity as the RTL.
+
+====================== ===== ===== ========================================
+change                 gates flops attached to
+====================== ===== ===== ========================================
+exponent floor         1     0     QN of ``u_encode.u_exp.exponent[7]``; the
+                                   new net replaces the QN of
+                                   ``u_encode.u_exp.zero`` at its loads,
+                                   which leaves that register unloaded
+starve flag, clk side  5     1     QN of ``u_dispatch.starving``,
+                                   ``u_rst_sync.stage2``,
+                                   ``u_ctrl.u_status.u_acknowledge_sync``
+                                   bit 1 (``synced_sync``) and
+                                   ``u_ctrl.u_start_sync`` bit 0
+                                   (``start_request_sync``)
+starve flag,           2     2     the new clk-side flag
+synchronizer
+starve flag, read      10    0     QN of ``u_ctrl.u_status.synced``,
+                                   ``u_ctrl.start_request``,
+                                   ``u_ctrl.u_start_ack_sync`` stage 2,
+                                   ``u_ctrl.write_index[4:0]``,
+                                   ``u_ctrl.apb_pslverr`` and
+                                   ``u_ctrl.apb_prdata[8]``; drives port
+                                   ``apb_prdata[8]``
+====================== ===== ===== ========================================
+
+The floor is one inverter, so the partition's change is 1 gate. The top's
+is 17 gates and 3 flops (three spare sets, one flop each). The read path
+merges STARVED after the read register with the access's registered index
+and PSLVERR, because only STATUS among the listed registers has its low
+five index bits at 00001, and an unlisted offset reads with PSLVERR. It
+therefore needs no decode of the address pins. The synchronized reset is
+taken from the second stage of ``u_rst_sync``, which equals ``rst_n_sync``
+while ``test_mode`` is 0.
