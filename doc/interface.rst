@@ -198,17 +198,19 @@ bit name          meaning
 6   REFUSED       a start or a setting write was refused while BUSY;
                   cleared by an accepted start
 7   SYNCED        the ``pclk`` side holds the ``clk`` side's state
-8   STARVED       revision B: a partition was starved in the middle of a
-                  group since the last start or reset (below); reads 0 in
-                  revision A
+8   STARVED       revision B: a partition was starved once the job's
+                  first block had left (below); reads 0 in revision A
 === ============= ==========================================================
 
-STARVED is set in every ``clk`` cycle that STARVE_CYCLES counts, that is
-while the lanes of some active partition wait for input in the middle of a
-group (``sts_starve``). The wait for a job's first planes, a partition with
-no tile in the group, and idle never set it. It is cleared by an accepted
-start, by ``rst_n`` alone and by ``presetn`` alone, and by nothing else, so
-reads and writes leave it as it is.
+STARVED is set in a ``clk`` cycle that STARVE_CYCLES counts (the lanes of
+some active partition wait for input, ``sts_starve``) once the packer has
+taken the job's first block. The wait for the job's first planes comes
+before that block, so it never sets STARVED, and neither does idle or a
+partition with no tile in the group. The first planes of a later group are
+loaded while the previous group computes, so a wait at the start of a later
+group is a starve in the middle of the job and sets it. STARVED is cleared
+by an accepted start, by ``rst_n`` alone and by ``presetn`` alone, and by
+nothing else, so reads and writes leave it as it is.
 
 Unlike DONE and the error bits, STARVED crosses to ``pclk`` through a
 synchronizer of its own, so you can see it while the job still runs:

@@ -621,10 +621,15 @@ figures of "Budgets" hold as they are.
 Starve flag
 ~~~~~~~~~~~
 
-STATUS bit 8, STARVED, is set when tile dispatch has starved a partition in
-the middle of a group, in any cycle that STARVE_CYCLES counts. It stays set
-until the next accepted start or either reset. Its rules are in *Exuma-WSE
-interface*, section "APB registers".
+STATUS bit 8, STARVED, is set when tile dispatch has starved a partition
+once its tile's computation is under way. It stays set until the next
+accepted start or either reset. Its rules are in *Exuma-WSE interface*,
+section "APB registers".
+
+STARVE_CYCLES cannot serve for this, because it also counts the wait for a
+job's first planes, from the first token to about 1,000 cycles later, which
+every job has. The flag therefore takes only the cycles that STARVE_CYCLES
+counts after the packer has taken the job's first block.
 
 Metal-only changes
 ~~~~~~~~~~~~~~~~~~
@@ -642,7 +647,8 @@ exponent floor         1     0     QN of ``u_encode.u_exp.exponent[7]``; the
                                    new net replaces the QN of
                                    ``u_encode.u_exp.zero`` at its loads,
                                    which leaves that register unloaded
-starve flag, clk side  5     1     QN of ``u_dispatch.starving``,
+starve flag, clk side  6     2     QN of ``u_dispatch.starving``,
+                                   ``u_pack.rate_valid``,
                                    ``u_rst_sync.stage2``,
                                    ``u_ctrl.u_status.u_acknowledge_sync``
                                    bit 1 (``synced_sync``) and
@@ -660,7 +666,8 @@ starve flag, read      10    0     QN of ``u_ctrl.u_status.synced``,
 ====================== ===== ===== ========================================
 
 The floor is one inverter, so the partition's change is 1 gate. The top's
-is 17 gates and 3 flops (three spare sets, one flop each). The read path
+is 18 gates and 4 flops, which takes four spare sets for their one flop
+each. The read path
 merges STARVED after the read register with the access's registered index
 and PSLVERR, because only STATUS among the listed registers has its low
 five index bits at 00001, and an unlisted offset reads with PSLVERR. It

@@ -8,15 +8,16 @@
  
      // job settings on clk
      input  wire         clk,
-@@ -39,6 +40,7 @@
+@@ -39,6 +40,8 @@
      input  wire         rd_error,
      input  wire         fmt_error,
      input  wire [31:0]  starve_cycles,
 +    input  wire         starve_any,
++    input  wire         pack_step,
      input  wire         wr_done,
      input  wire         wr_error
  );
-@@ -64,6 +66,7 @@
+@@ -64,6 +67,7 @@
      wire        busy;
      wire        host_tag;
      wire        irq_done;
@@ -24,7 +25,7 @@
      wire [31:0] read_data;
      wire        read_hit;
  
-@@ -116,6 +119,14 @@
+@@ -116,6 +120,14 @@
          end
      end
  
@@ -39,16 +40,17 @@
      // Register writes
      wire do_write = access && apb_pready && write_ok;
  
-@@ -372,6 +383,8 @@
+@@ -372,6 +384,9 @@
          .job_fmt_error     (job_fmt_error),
          .job_wr_error      (job_wr_error),
          .job_starve_cycles (job_starve_cycles),
 +        .starve_any        (starve_any),
++        .pack_step         (pack_step),
 +        .start_request_sync(start_request_sync),
          .pclk              (pclk),
          .presetn           (presetn),
          .start_accept      (start_accept),
-@@ -381,6 +394,7 @@
+@@ -381,6 +396,7 @@
          .busy              (busy),
          .host_tag          (host_tag),
          .irq_done          (irq_done),
@@ -58,16 +60,17 @@
          .cur_base          (cur_base),
 --- a/rtl/wse_ctrl_status.v
 +++ b/rtl/wse_ctrl_status.v
-@@ -12,6 +12,8 @@
+@@ -12,6 +12,9 @@
      input  wire         job_fmt_error,
      input  wire         job_wr_error,
      input  wire [31:0]  job_starve_cycles,
 +    input  wire         starve_any,
++    input  wire         pack_step,
 +    input  wire         start_request_sync,
  
      // pclk domain events
      input  wire         pclk,
-@@ -23,6 +25,7 @@
+@@ -23,6 +26,7 @@
      output reg          busy,
      output reg          host_tag,
      output reg          irq_done,
@@ -75,20 +78,34 @@
  
      // register read
      input  wire [9:0]   read_index,
-@@ -206,6 +209,31 @@
+@@ -206,6 +210,45 @@
          end
      end
  
++    // Note the job's first block at the packer
++    // The lanes wait for the job's first planes before any block leaves, and the starve count includes that
++    // wait, so the flag below takes only starves after this. No reset is needed, because no starve comes
++    // before the next start, which clears it.
++    reg output_begun;
++
++    always @(posedge clk) begin
++        if (start_request_sync) begin
++            output_begun <= 1'b0;
++        end else if (pack_step) begin
++            output_begun <= 1'b1;
++        end
++    end
++
 +    // Starve flag on clk
-+    // Set in every cycle that STARVE_CYCLES counts. Cleared by rst_n, by a start request, and while the pclk
-+    // side is not synced, which is how a presetn alone clears it.
++    // Cleared by rst_n, by a start request, and while the pclk side is not synced, which is how a presetn
++    // alone clears it.
 +    reg  starved;
 +    wire starved_sync;
 +
 +    always @(posedge clk) begin
 +        if (!rst_n || !synced_sync || start_request_sync) begin
 +            starved <= 1'b0;
-+        end else if (starve_any) begin
++        end else if (starve_any && output_begun) begin
 +            starved <= 1'b1;
 +        end
 +    end
@@ -107,6 +124,27 @@
      // Read multiplexer
      wire [31:0] status_word = {24'd0, synced, refused, aborted, wr_error,
                                 fmt_error, rd_error, done, busy};
+--- a/rtl/wse_pack.v
++++ b/rtl/wse_pack.v
+@@ -41,7 +41,8 @@
+     output reg           rec_close_slot,
+     output reg  [5:0]    rec_close_beats,
+     output reg           walk_done,
+-    output wire          pack_idle
++    output wire          pack_idle,
++    output wire          pack_step
+ );
+ 
+     // Local copy of the start pulse
+@@ -388,6 +389,8 @@
+     end
+ 
+     wire       rated = rate_valid && !rate_flush;
++
++    assign pack_step = rate_valid;
+     wire [4:0] width;
+     wire [4:0] cap;
+     wire       need_fits;
 --- a/rtl/wse_top.v
 +++ b/rtl/wse_top.v
 @@ -272,11 +272,14 @@
@@ -139,11 +177,30 @@
          .clk            (clk),
          .rst_n          (rst_n_sync),
          .job_start      (job_start),
-@@ -314,6 +318,7 @@
+@@ -314,6 +318,8 @@
          .rd_error       (rd_error),
          .fmt_error      (fmt_error),
          .starve_cycles  (starve_cycles),
 +        .starve_any     (starve_any),
++        .pack_step      (pack_step),
          .wr_done        (wr_done),
          .wr_error       (wr_error)
      );
+@@ -396,6 +402,7 @@
+     wire [2:0]      fifo_count;
+     wire            walk_done;
+     wire            pack_idle;
++    wire            pack_step;
+ 
+     wse_pack u_pack (
+         .clk             (wr_clk),
+@@ -431,7 +438,8 @@
+         .rec_close_slot  (rec_close_slot),
+         .rec_close_beats (rec_close_beats),
+         .walk_done       (walk_done),
+-        .pack_idle       (pack_idle)
++        .pack_idle       (pack_idle),
++        .pack_step       (pack_step)
+     );
+ 
+     wse_wcb u_wcb (
