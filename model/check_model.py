@@ -11,6 +11,7 @@ import traceback
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 
 import gen_cases
+import gen_revb_cases
 import wse_model as model
 
 REPOSITORY = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
@@ -130,6 +131,36 @@ def check_encoder():
         expect_equal((got[0], got[1], got[2][0]), (exponent, need, mantissa),
                      "encode %r at S=%d" % (values[:2], scale))
     print("  %d hand-worked blocks" % len(cases))
+
+
+def check_exponent_floor():
+    zero = [0] * 15
+    cases = [
+        # (values, S, e, need in revision A, need in revision B)
+        ([0] * 16, 140, 0, 0, 0),
+        ([3] + zero, 140, 127, 3, 0),
+        ([-4] + zero, 140, 127, 1, 0),
+        ([4] + zero, 140, 128, 2, 2),
+        ([8] + zero, 140, 129, 2, 2),
+        ([1000] + zero, 20, 15, 8, 0),
+        ([131071] + zero, 110, 112, 16, 0),
+        ([131071] + zero, 126, 128, 16, 16),
+    ]
+    try:
+        for values, scale, exponent, need_a, need_b in cases:
+            for revision, need in (("a", need_a), ("b", need_b)):
+                model.use_revision(revision)
+                got = model.encode_block(values, scale)
+                expect_equal((got[0], got[1]), (exponent, need),
+                             "revision %s: encode %r at S=%d" % (revision, values[:2], scale))
+            model.use_revision("a")
+            mantissas_a = model.encode_block(values, scale)[2]
+            model.use_revision("b")
+            expect_equal(model.encode_block(values, scale)[2], mantissas_a,
+                         "revision B mantissas of %r at S=%d" % (values[:2], scale))
+    finally:
+        model.use_revision("a")
+    print("  %d hand-worked blocks in both revisions" % len(cases))
 
 
 def check_rate_controller():
@@ -426,9 +457,9 @@ def read_hex(path):
                 if line and not line.startswith("//")]
 
 
-def check_cases():
-    for name in gen_cases.CASES:
-        folder = os.path.join(CASES, name)
+def check_case_folders(root, names):
+    for name in names:
+        folder = os.path.join(root, name)
         expect(os.path.isdir(folder), "case %s is missing" % name)
         words = read_hex(os.path.join(folder, "settings.hex"))
         expect_equal(len(words), 32, "%s settings words" % name)
@@ -454,11 +485,24 @@ def check_cases():
               % (name, len(before), status.bits, status.average_width))
 
 
+def check_cases():
+    check_case_folders(CASES, gen_cases.CASES)
+
+
+def check_revb_cases():
+    model.use_revision("b")
+    try:
+        check_case_folders(os.path.join(CASES, "revb"), gen_revb_cases.CASES)
+    finally:
+        model.use_revision("a")
+
+
 CHECKS = [
     ("pack and unpack", check_pack_round_trip),
     ("round to nearest even", check_rne),
     ("alignment", check_alignment),
     ("encoder", check_encoder),
+    ("exponent floor", check_exponent_floor),
     ("rate controller", check_rate_controller),
     ("packer rounding", check_packer_rounding),
     ("stencil", check_stencil),
@@ -466,6 +510,7 @@ CHECKS = [
     ("idle partitions", check_idle_partitions),
     ("many steps", check_many_steps),
     ("generated cases", check_cases),
+    ("revision B cases", check_revb_cases),
 ]
 
 

@@ -20,6 +20,18 @@ WR_ERR = 1 << 4
 
 RESET_COEFFICIENTS = (-139947, 26214, -3277, 416, -29)
 
+# Revisions
+# Revision B emits every block whose exponent is below its floor with a need of 0.
+EXPONENT_FLOOR = {"a": 0, "b": 128}
+revision = "a"
+
+
+def use_revision(name):
+    global revision
+    if name not in EXPONENT_FLOOR:
+        raise ValueError("unknown revision %r" % name)
+    revision = name
+
 
 def block_order():
     order = [(0, column) for column in range(6)]
@@ -94,6 +106,8 @@ def encode_block(values, scale):
         mantissas = [saturate(value << -shift, 16) for value in values]
     else:
         mantissas = [saturate(rne(value, shift), 16) for value in values]
+    if exponent < EXPONENT_FLOOR[revision]:
+        return exponent, 0, mantissas
     return exponent, needed_width(mantissas), mantissas
 
 
