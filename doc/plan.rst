@@ -618,6 +618,12 @@ workload, a block is flushed when its largest ``g_j`` needs fewer than 4 bits
 The floor can only lower a record's size, so the traffic and throughput
 figures of "Budgets" hold as they are.
 
+The packer must store no bit of a block of need 0. Revision A's packer keeps
+every mantissa bit of a block whose need fits under the cap, since the bits
+below the need are zero there. A flushed block keeps its nonzero mantissas,
+so revision B's packer masks a block of need 0 whole. The floor is therefore
+a change at both levels.
+
 Starve flag
 ~~~~~~~~~~~
 
@@ -634,8 +640,9 @@ counts after the packer has taken the job's first block.
 Metal-only changes
 ~~~~~~~~~~~~~~~~~~
 
-Each change attaches only to register outputs and a port of revision A's
-netlist, which keep their names through synthesis and layout. The
+Each change attaches only to register outputs, register D pins and one port
+of revision A's netlist, which keep their names through synthesis and
+layout. The
 netlist's flip-flops and the spare scan flop have only a QN output, so an
 inverter is counted wherever a register's true value is needed or a new
 register must hold the same polarity as the RTL.
@@ -643,10 +650,12 @@ register must hold the same polarity as the RTL.
 ====================== ===== ===== ========================================
 change                 gates flops attached to
 ====================== ===== ===== ========================================
-exponent floor         1     0     QN of ``u_encode.u_exp.exponent[7]``; the
-                                   new net replaces the QN of
+exponent floor,        1     0     QN of ``u_encode.u_exp.exponent[7]``; the
+partition                          new net replaces the QN of
                                    ``u_encode.u_exp.zero`` at its loads,
                                    which leaves that register unloaded
+exponent floor,        20    0     QN of ``u_pack.rate_need[4:0]``; D pins
+packer                             of ``u_pack.round_mask[15:0]``
 starve flag, clk side  6     2     QN of ``u_dispatch.starving``,
                                    ``u_pack.rate_valid``,
                                    ``u_rst_sync.stage2``,
@@ -665,9 +674,10 @@ starve flag, read      10    0     QN of ``u_ctrl.u_status.synced``,
                                    ``apb_prdata[8]``
 ====================== ===== ===== ========================================
 
-The floor is one inverter, so the partition's change is 1 gate. The top's
-is 18 gates and 4 flops, which takes four spare sets for their one flop
-each. The read path
+The floor is 21 gates: one inverter in the partition, and at the top four
+gates for a need of 0 and one AO22 (with its inputs paired as an AND) at
+each of the 16 mask registers' D pins. The starve flag is 18 gates and 4
+flops, which takes four spare sets for their one flop each. The read path
 merges STARVED after the read register with the access's registered index
 and PSLVERR, because only STATUS among the listed registers has its low
 five index bits at 00001, and an unlisted offset reads with PSLVERR. It

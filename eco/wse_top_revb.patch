@@ -145,6 +145,24 @@
      wire [4:0] width;
      wire [4:0] cap;
      wire       need_fits;
+@@ -481,6 +484,8 @@
+     end
+ 
+     // Round stage
++    // A block of need 0 is masked whole, because below the exponent floor the partition sends need 0 with its
++    // mantissas as encoded, and only a need of 0 tells that none of their bits may be stored.
+     reg         round_valid;
+     reg         round_flush;
+     reg         round_wide;
+@@ -509,7 +514,7 @@
+         round_exp    <= rate_exp;
+         round_mant_inverted <= ~rate_mant;
+         round_carry  <= need_fits ? 16'd0 : round_up;
+-        round_mask   <= need_fits ? 16'hffff : keep_mask;
++        round_mask   <= (need_fits ? 16'hffff : keep_mask) & {16{rate_need != 5'd0}};
+         round_offset <= fill_here;
+         round_end    <= {2'd0, fill_here} + {1'd0, block_bits};
+     end
 --- a/rtl/wse_top.v
 +++ b/rtl/wse_top.v
 @@ -272,11 +272,14 @@
