@@ -73,13 +73,21 @@ all:
 CI_FUNCTION = lock,design,bench,coverage,mutants
 
 # The top's configuration names the partition's synthesized netlist as its model, so that comes first.
+# Revision B's sources are patched into the build folder before its checks.
+CI_REVB = lock,design,bench
+
 ci:
 	$(MAKE) model-check cases-check
 	$(MAKE) LEVEL=wse_part synth
-	$(MAKE) -j 3 --output-sync=target ci-function-wse_part ci-function-wse_top ci-flow
+	$(MAKE) revb
+	$(MAKE) -j 3 --output-sync=target ci-function-wse_part ci-function-wse_top ci-flow \
+	  ci-revb-wse_part ci-revb-wse_top
 
 ci-function-%:
 	signoff run signoff/$*.toml --only $(CI_FUNCTION) --out $(BUILD)/signoff-ci/$*
+
+ci-revb-%:
+	signoff run signoff/$*_revb.toml --only $(CI_REVB) --out $(BUILD)/signoff-ci/$*_revb
 
 ci-flow:
 	$(MAKE) LEVEL=wse_part place views
