@@ -46,7 +46,7 @@ fi
 # root clock gate's enable, and every gate here is an ICG cell that latches
 # its enable, while every reset but the synchronizers' first stages is
 # synchronous, so no clock or clear pulse can come from the logic it guards.
-liberty=$(printf "'%s', " $CELL_LIBS $MACRO_LIBS)
+liberty=$(printf "'%s', " $(realpath $CELL_LIBS $MACRO_LIBS))
 clocks=$(printf "'%s', " ${EQUIVALENCE_CLOCKS:-clk})
 cat > "$work/job.yaml" <<JOB
 input_paths:
