@@ -684,3 +684,11 @@ five index bits at 00001, and an unlisted offset reads with PSLVERR. It
 therefore needs no decode of the address pins. The synchronized reset is
 taken from the second stage of ``u_rst_sync``, which equals ``rst_n_sync``
 while ``test_mode`` is 0.
+
+Each new flop takes ``scan_en`` on SE and its own D on SI, so it keeps its
+value path in both modes and joins no scan chain. In the top's netlist the
+port net ``apb_prdata[8]`` also feeds the hold path of its own register, so
+the old driver keeps that load and the merged bit drives the port alone.
+``eco/revb_netlist.py`` writes the changes into revision A's synthesized
+netlists, and ``make revb-eco-wse_part`` and ``make revb-eco-wse_top``
+prove the results against revision B's RTL.
