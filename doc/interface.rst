@@ -198,17 +198,18 @@ bit name          meaning
 6   REFUSED       a start or a setting write was refused while BUSY;
                   cleared by an accepted start
 7   SYNCED        the ``pclk`` side holds the ``clk`` side's state
-8   STARVED       revision B: a partition was starved once the job's
-                  first block had left (below); reads 0 in revision A
+8   STARVED       revision B: a partition was starved after the packer
+                  took the job's first block (below); reads 0 in
+                  revision A
 === ============= ==========================================================
 
 STARVED is set in a ``clk`` cycle that STARVE_CYCLES counts (the lanes of
 some active partition wait for input, ``sts_starve``) once the packer has
 taken the job's first block. The wait for the job's first planes comes
-before that block, so it never sets STARVED, and neither does idle or a
-partition with no tile in the group. The first planes of a later group are
-loaded while the previous group computes, so a wait at the start of a later
-group is a starve in the middle of the job and sets it. STARVED is cleared
+before that block, so it never sets STARVED, and neither does idle. The
+first planes of a later group are loaded while the previous group computes,
+so a wait at the start of a later group is a starve in the middle of the
+job and sets it. STARVED is cleared
 by an accepted start, by ``rst_n`` alone and by ``presetn`` alone, and by
 nothing else, so reads and writes leave it as it is.
 
@@ -216,9 +217,9 @@ Unlike DONE and the error bits, STARVED crosses to ``pclk`` through a
 synchronizer of its own, so you can see it while the job still runs:
 
 - It reads 1 in an access that completes at the fourth rising ``pclk``
-  edge after the first starve cycle or later. Every starve is followed by at least one plane of computation
-  before the job can end, so a STATUS read that returns a job's DONE also
-  returns that job's final STARVED.
+  edge after the first starve cycle or later. Every starve is followed by
+  at least one plane of computation before the job can end, so a STATUS
+  read that returns a job's DONE also returns that job's final STARVED.
 - It reads 0 from the cycle after an accepted start, as BUSY reads 1.
 - After ``rst_n`` alone it reads 0 in an access that completes at the
   fourth rising ``pclk`` edge after ``rst_n`` falls or later, so an access
