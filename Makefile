@@ -226,3 +226,4 @@ tool-versions:
 include flow/backend.mk
 include checks/checks.mk
 include flow/reports.mk
+include flow/revb.mk
