@@ -13,7 +13,7 @@ REVB_PART        ?= $(BUILD)/wse_part_revb
 revb_views     = $(subst $(BUILD)/wse_part/,$(REVB_PART)/,$(1))
 REVB_PART_VIEWS = $(if $(filter wse_part,$(MACRO_MASTERS)),$(REVB_PART)/views/wse_part_final.stamp $(REVB_PART)/6_final.gds)
 
-.PHONY: revb revb-synth revb-eco revb-gds revb-views revb-equivalence xor-revb xor-revb-fails revb-all
+.PHONY: revb revb-synth revb-eco revb-gds revb-views revb-equivalence revb-equivalence-fails xor-revb xor-revb-fails revb-all
 
 # Synthesis of the changed RTL, for equivalence and for the sign-off's synthesized netlist
 $(REVB_OUT)/.synth.sum: $(REVB_PART_VIEWS) FORCE
@@ -117,9 +117,9 @@ xor-revb-fails: $(REVB_OUT)/6_final.gds $(OUT)/6_final.gds
 	@echo "the XOR failed the moved spare, as it must"
 
 # The revision-B netlist must differ from revision A's RTL
+# The script is named here rather than in the tool settings, which every synthesis sums, so that adding it
+# rebuilds nothing of revision A.
+RUN_EQUIVALENCE_DIFFERS = tools/equivalence_differs.sh
 revb-equivalence-fails: $(REVB_OUT)/6_final.odb
-	if SYNTH_DIR=$(OUT) MACRO_LIBS="$(call revb_views,$(MACRO_LIBS))" \
-	    $(RUN_EQUIVALENCE) $(REVB_OUT)/6_final.v $(REVB_OUT)/equivalence_rev_a; then \
-	  echo "revision B's netlist was proved equal to revision A's RTL"; exit 1; fi
-	grep -i 'not equivalent' $(REVB_OUT)/equivalence_rev_a/eqcheck.log
-	@echo "revision B's netlist differs from revision A's RTL, as it must"
+	SYNTH_DIR=$(OUT) MACRO_LIBS="$(call revb_views,$(MACRO_LIBS))" \
+	  $(RUN_EQUIVALENCE_DIFFERS) $(REVB_OUT)/6_final.v $(REVB_OUT)/equivalence_rev_a
