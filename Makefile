@@ -73,13 +73,14 @@ all:
 CI_FUNCTION = lock,design,bench,coverage,mutants
 
 # The top's configuration names the partition's synthesized netlist as its model, so that comes first.
-# Revision B's sources are patched into the build folder before its checks.
+# Revision B's sources are patched into the build folder before its checks. Only the sources are made
+# here, because make revb goes on to revision B's layout.
 CI_REVB = lock,design,bench
 
 ci:
 	$(MAKE) model-check cases-check
 	$(MAKE) LEVEL=wse_part synth
-	$(MAKE) revb
+	$(MAKE) revb-sources
 	$(MAKE) -j 3 --output-sync=target ci-function-wse_part ci-function-wse_top ci-flow \
 	  ci-revb-wse_part ci-revb-wse_top
 

@@ -13,10 +13,10 @@ REVB_PART        ?= $(BUILD)/wse_part_revb
 revb_views     = $(subst $(BUILD)/wse_part/,$(REVB_PART)/,$(1))
 REVB_PART_VIEWS = $(if $(filter wse_part,$(MACRO_MASTERS)),$(REVB_PART)/views/wse_part_final.stamp $(REVB_PART)/6_final.gds)
 
-.PHONY: revb revb-synth revb-eco revb-gds revb-views revb-equivalence revb-equivalence-fails xor-revb xor-revb-fails revb-all
+.PHONY: revb revb-sources revb-synth revb-eco revb-gds revb-views revb-equivalence revb-equivalence-fails xor-revb xor-revb-fails revb-all
 
 # Synthesis of the changed RTL, for equivalence and for the sign-off's synthesized netlist
-$(REVB_OUT)/.synth.sum: $(REVB_PART_VIEWS) FORCE
+$(REVB_OUT)/.synth.sum: $(REVB_DIR)/.patched $(REVB_PART_VIEWS) FORCE
 	$(call content_sum,$(REVB_DESIGN) $(REVB_RTL) $(FUNC_SDC) $(call revb_views,$(CELL_LIBS) $(MACRO_LIBS)) \
 	  tools/synth.tcl tools/tools.mk flow/$(LEVEL).mk,$(SYNTH_SETTINGS))
 
@@ -83,6 +83,9 @@ revb: revb-gds revb-views revb-synth
 else
 revb: revb-gds revb-synth
 endif
+
+# The changed sources alone, as continuous integration wants them
+revb-sources: $(REVB_DIR)/.patched
 
 # Both levels, the partition first
 revb-all:
