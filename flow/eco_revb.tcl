@@ -166,13 +166,28 @@ proc eco_connect {iterm net} {
     dict set touched [$net getName] 1
 }
 
+# Name the change that the following spares belong to
+set change ""
+set change_sizes {}
+proc eco_change {name} {
+    upvar #0 change change change_points change_points change_sizes change_sizes
+    set change $name
+    set change_points {}
+    dict set change_sizes $name 0
+    puts "eco: change $name"
+}
+
 # Take the nearest unused spare and wire it
 # The spare goes to the point that its existing nets give, or to the change's centre where it joins only
 # new nets. Each use is written to the spare report with its distance.
 set used {}
 set change_points {}
 proc eco_gate {kind label connections} {
-    upvar #0 spares spares used used new_points new_points change_points change_points dbu dbu
+    upvar #0 spares spares used used new_points new_points change_points change_points dbu dbu \
+        change change change_sizes change_sizes
+    if {$change eq ""} {
+        error "eco: $label belongs to no change"
+    }
     set nets {}
     set points {}
     foreach {pin reference} $connections {
@@ -221,6 +236,19 @@ proc eco_gate {kind label connections} {
         if {$iterm eq "NULL"} {
             error "eco: $kind has no pin $pin"
         }
+
+        # Keep a spare flop's output on its scan net, and bring the new net's pins to it
+        # Moving the output would cut the scan chain that runs through the spare.
+        if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL" && [regexp {^new:(\w+)$} $reference -> name]} {
+            set kept [$iterm getNet]
+            foreach other [$net getITerms] {
+                eco_connect $other $kept
+            }
+            dict set new_nets $name $kept
+            dict set new_points $name [concat [dict get $new_points $name] [list [inst_center $best]]]
+            odb::dbNet_destroy $net
+            continue
+        }
         eco_connect $iterm $net
         if {[regexp {^new:(\w+)$} $reference -> name]} {
             dict lappend new_points $name [inst_center $best]
@@ -229,10 +257,11 @@ proc eco_gate {kind label connections} {
     $best setDoNotTouch true
     set distance_um [expr {$best_distance / double($dbu)}]
     lassign [inst_center $best] sx sy
-    lappend used [list [$best getName] [[$best getMaster] getName] $label \
+    dict incr change_sizes $change
+    lappend used [list [$best getName] [[$best getMaster] getName] $change $label \
         [format %.2f [expr {$sx / double($dbu)}]] [format %.2f [expr {$sy / double($dbu)}]] \
         [format %.2f [expr {$x / double($dbu)}]] [format %.2f [expr {$y / double($dbu)}]] [format %.2f $distance_um]]
-    puts [format "eco: %-28s %-22s for %-24s %6.2f um from its logic" [$best getName] [[$best getMaster] getName] \
+    puts [format "eco: %-24s %-20s for %-18s %6.2f um from its logic" [$best getName] [[$best getMaster] getName] \
         $label $distance_um]
     return $best
 }
@@ -243,6 +272,40 @@ proc eco_move {pin_reference reference} {
     lassign [eco_resolve $reference] net
     eco_connect $iterm $net
     puts "eco: $pin_reference now on [$net getName]"
+}
+
+# Move the loads of an existing net onto another net
+# Scan inputs stay, so that the scan chains keep their order.
+proc eco_move_loads {reference target} {
+    lassign [eco_resolve $reference] net
+    lassign [eco_resolve $target] new_net
+    set moved 0
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal] || [[$iterm getMTerm] getName] eq "SI"} {
+            continue
+        }
+        eco_connect $iterm $new_net
+        incr moved
+    }
+    if {$moved == 0} {
+        error "eco: $reference has no load to move"
+    }
+    puts "eco: $moved loads of [$net getName] now on [$new_net getName]"
+}
+
+# Give the input of the buffer that drives an output port
+# Logic that joins an output is put ahead of that buffer, so that the port keeps its buffer.
+proc eco_port_buffer {port} {
+    upvar #0 block block
+    set bterm [$block findBTerm $port]
+    if {$bterm eq "NULL"} {
+        error "eco: no port $port"
+    }
+    set driver [[$bterm getNet] getFirstOutput]
+    if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
+        error "eco: port $port is not driven by a buffer"
+    }
+    return "cell:[[$driver getInst] getName]/A"
 }
 
 # Apply the change
@@ -288,8 +351,11 @@ if {$faults > 0} {
     error "eco: $faults faults in the change"
 }
 set gates [llength $used]
-if {$gates > $::env(ECO_MAX_GATES)} {
-    error "eco: $gates spares used, over the bound of $::env(ECO_MAX_GATES)"
+dict for {name size} $change_sizes {
+    puts "eco: change $name takes $size spares"
+    if {$size > $::env(ECO_MAX_GATES)} {
+        error "eco: change $name takes $size spares, over the bound of $::env(ECO_MAX_GATES)"
+    }
 }
 
 # Route the touched nets again
@@ -332,8 +398,8 @@ report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/
 
 # Report the spares
 set file [open $reports/eco_revb_spares.txt w]
-set columns "%-28s %-22s %-20s %9s %9s %9s %9s %8s"
-puts $file [format $columns spare cell role spare_x spare_y logic_x logic_y dist_um]
+set columns "%-24s %-20s %-16s %-18s %8s %8s %8s %8s %8s"
+puts $file [format $columns spare cell change role spare_x spare_y logic_x logic_y dist_um]
 foreach row $used {
     puts $file [format $columns {*}$row]
 }
@@ -342,6 +408,9 @@ close $file
 # Summary
 set file [open $reports/eco_revb_summary.txt w]
 puts $file "spares_used $gates"
+dict for {name size} $change_sizes {
+    puts $file "spares_${name} $size"
+}
 puts $file "nets_touched [dict size $touched]"
 puts $file "wires_removed $rerouted"
 puts $file "route_drc $drc_count"
