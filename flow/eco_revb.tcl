@@ -152,9 +152,12 @@ proc eco_resolve {reference} {
 
 # Connect a pin, noting both nets as touched
 set touched {}
+# A used spare keeps dont_touch, which is lifted for each later connection to it.
 proc eco_connect {iterm net} {
     upvar #0 touched touched
     set inst [$iterm getInst]
+    set untouchable [$inst isDoNotTouch]
+    $inst setDoNotTouch false
     set old [$iterm getNet]
     if {$old ne "NULL"} {
         dict set touched [$old getName] 1
@@ -164,6 +167,7 @@ proc eco_connect {iterm net} {
     $net setDoNotTouch false
     $iterm connect $net
     dict set touched [$net getName] 1
+    $inst setDoNotTouch $untouchable
 }
 
 # Name the change that the following spares belong to
@@ -178,12 +182,14 @@ proc eco_change {name} {
 }
 
 # Take the nearest unused spare and wire it
-# The spare goes to the point that its existing nets give, or to the change's centre where it joins only
-# new nets. Each use is written to the spare report with its distance.
+# The spare goes to the centre of the pins that its existing nets and its placed new nets give, or to the
+# change's centre where it joins only new nets. A list of references in near takes the place of its pins,
+# for a buffer midway along a long net or a gate kept beside the logic that it serves. Each use is written
+# to the spare report with its distance.
 set used {}
 set change_points {}
-proc eco_gate {kind label connections} {
-    upvar #0 spares spares used used new_points new_points change_points change_points dbu dbu \
+proc eco_gate {kind label connections {near {}}} {
+    upvar #0 spares spares used used new_nets new_nets new_points new_points change_points change_points dbu dbu \
         change change change_sizes change_sizes
     if {$change eq ""} {
         error "eco: $label belongs to no change"
@@ -196,6 +202,12 @@ proc eco_gate {kind label connections} {
         lappend points {*}$net_points
         if {![string match new:* $reference]} {
             lappend change_points {*}$net_points
+        }
+    }
+    if {[llength $near] > 0} {
+        set points {}
+        foreach reference $near {
+            lappend points {*}[lindex [eco_resolve $reference] 1]
         }
     }
     if {[llength $points] == 0} {
@@ -230,7 +242,6 @@ proc eco_gate {kind label connections} {
     dict set spares $kind [lsearch -all -inline -not -exact [dict get $spares $kind] $best]
 
     # Wire it
-    $best setDoNotTouch false
     foreach {pin net reference} $nets {
         set iterm [$best findITerm $pin]
         if {$iterm eq "NULL"} {

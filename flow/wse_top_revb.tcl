@@ -16,21 +16,29 @@ for {set bit 0} {$bit < 16} {incr bit} {
 }
 
 # Starve flag
+# The flag's logic is kept beside the status registers. The packer's step and the read port's buffer lie
+# about 230 um away in the same column, so each long net is carried by two buffers, which keeps the slew of
+# the weak register outputs and x1 gates within the limit.
 eco_change starve_flag
 set status u_ctrl.u_status
-set start_request_sync u_ctrl.u_start_sync.stage2\[0\]
-set synced_sync $status.u_acknowledge_sync.stage2\[1\]
+set start_request_sync reg:u_ctrl.u_start_sync.stage2\[0\]/QN
+set synced_sync reg:$status.u_acknowledge_sync.stage2\[1\]/QN
+set port_buffer [eco_port_buffer apb_prdata\[8\]]
+
+# Bring the packer's step to the status logic
+eco_gate bufx2 step_near [list A reg:u_pack.rate_valid/QN Y new:step_near]
+eco_gate bufx2 step_far [list A new:step_near Y new:step_n] [list new:step_near $start_request_sync]
 
 # Note the job's first block at the packer
 # output_begun clears on the synchronized start request and sets on the packer's rate step.
-eco_gate nand2x1 begun_set [list A reg:u_pack.rate_valid/QN B new:begun_n Y new:begun_set]
-eco_gate ao22x1 begun_next [list A1 reg:$start_request_sync/QN A2 new:begun_set Y new:begun_next]
+eco_gate nand2x1 begun_set [list A new:step_n B new:begun_n Y new:begun_set] [list $start_request_sync]
+eco_gate ao22x1 begun_next [list A1 $start_request_sync A2 new:begun_set Y new:begun_next]
 eco_gate flop_clk output_begun [list D new:begun_next QN new:begun_n]
 
 # Set the flag on a starve after the first block
 # starved clears on the clk reset, while the pclk side is not synced and on the synchronized start request.
-eco_gate nor2x1 reset_synced [list A reg:u_rst_sync.stage2/QN B reg:$synced_sync/QN Y new:reset_synced]
-eco_gate nand2x1 starve_clear [list A new:reset_synced B reg:$start_request_sync/QN Y new:starve_clear]
+eco_gate nor2x1 reset_synced [list A reg:u_rst_sync.stage2/QN B $synced_sync Y new:reset_synced]
+eco_gate nand2x1 starve_clear [list A new:reset_synced B $start_request_sync Y new:starve_clear]
 eco_gate ao22x1 starve_quiet [list A1 new:starved_n A2 reg:u_dispatch.starving/QN B1 new:starved_n B2 new:begun_n \
     Y new:starve_quiet]
 eco_gate nor2x1 starved_next [list A new:starve_clear B new:starve_quiet Y new:starved_next]
@@ -57,6 +65,8 @@ eco_gate nor2x1 idle_index [list A new:start_busy B reg:u_ctrl.write_index\[0\]/
 eco_gate nand2x1 read_clear [list A reg:u_ctrl.apb_pslverr/QN B new:read_synced Y new:read_clear]
 eco_gate nand2x1 read_other [list A new:index_upper_zero B new:idle_index Y new:read_other]
 eco_gate nor2x1 starved_read [list A new:read_clear B new:read_other Y new:starved_read]
-set port_buffer [eco_port_buffer apb_prdata\[8\]]
-eco_gate ao22x1 read_merge [list A1 $port_buffer A2 $port_buffer B1 new:starved_read B2 new:starved_read Y new:prdata_8]
+eco_gate bufx2 read_near [list A new:starved_read Y new:read_near]
+eco_gate bufx2 read_far [list A new:read_near Y new:read_far] [list new:read_near $port_buffer]
+eco_gate ao22x1 read_merge [list A1 $port_buffer A2 $port_buffer B1 new:read_far B2 new:read_far Y new:prdata_8] \
+    [list $port_buffer]
 eco_move $port_buffer new:prdata_8
