@@ -93,8 +93,10 @@ revb-all:
 	$(MAKE) LEVEL=wse_top revb
 
 # Equivalence of the revision-B netlist against the changed RTL
+# The checker runs in its own folder and refuses paths through a link, so the partition's views are given
+# by their real paths.
 revb-equivalence: $(REVB_OUT)/6_final.odb $(REVB_OUT)/1_synth.v
-	SYNTH_DIR=$(REVB_OUT) RTL_FILES="$(REVB_RTL)" MACRO_LIBS="$(call revb_views,$(MACRO_LIBS))" \
+	SYNTH_DIR=$(REVB_OUT) RTL_FILES="$(REVB_RTL)" MACRO_LIBS="$(realpath $(call revb_views,$(MACRO_LIBS)))" \
 	  $(RUN_EQUIVALENCE) $(REVB_OUT)/6_final.v $(REVB_OUT)/equivalence
 
 # Layout XOR of the two revisions below M1
@@ -124,5 +126,5 @@ xor-revb-fails: $(REVB_OUT)/6_final.gds $(OUT)/6_final.gds
 # rebuilds nothing of revision A.
 RUN_EQUIVALENCE_DIFFERS = tools/equivalence_differs.sh
 revb-equivalence-fails: $(REVB_OUT)/6_final.odb
-	SYNTH_DIR=$(OUT) MACRO_LIBS="$(call revb_views,$(MACRO_LIBS))" \
+	SYNTH_DIR=$(OUT) MACRO_LIBS="$(realpath $(call revb_views,$(MACRO_LIBS)))" \
 	  $(RUN_EQUIVALENCE_DIFFERS) $(REVB_OUT)/6_final.v $(REVB_OUT)/equivalence_rev_a
