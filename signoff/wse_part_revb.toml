@@ -1,11 +1,35 @@
 include = "signoff/wse_part.limits.toml"
 design = "designs/wse_part_revb.json"
 
-# Revision A's netlist and layout, until the metal-only change writes revision B's
 [files]
-synth = "build/wse_part/1_synth.v"
-def = "build/wse_part/6_final.def"
-gds = "build/wse_part/6_final.gds"
+synth = "build/wse_part_revb/1_synth.v"
+def = "build/wse_part_revb/6_final.def"
+gds = "build/wse_part_revb/6_final.gds"
+
+# Revision A's routed layout
+# Revision B joins spare cells by wiring alone, so every cell, the fill, the clock tree and the pins stay
+# where revision A put them, and only the routing layers and their vias may change.
+[frozen]
+start = "build/wse_part/6_final.def"
+keep = ["placement", "base_layers", "clock_tree", "ports", "pins", "pin_order", "outline"]
+layers = ["M1", "V1", "M2", "V2", "M3", "V3", "M4", "V4", "M5", "V5", "M6"]
+reason = "revision B is a metal-only change on revision A's masks below M1"
+
+[[goal]]
+figure = "cells_added"
+max = 0
+
+[[goal]]
+figure = "cells_removed"
+max = 0
+
+[[goal]]
+figure = "cells_resized"
+max = 0
+
+[[goal]]
+figure = "cells_moved"
+max = 0
 
 [[mode]]
 name = "func"

@@ -1,11 +1,35 @@
 include = "signoff/wse_top.limits.toml"
 design = "designs/wse_top_revb.json"
 
-# Revision A's netlist and layout, until the metal-only change writes revision B's
 [files]
-synth = "build/wse_top/1_synth.v"
-def = "build/wse_top/6_final.def"
-gds = "build/wse_top/6_final.gds"
+synth = "build/wse_top_revb/1_synth.v"
+def = "build/wse_top_revb/6_final.def"
+gds = "build/wse_top_revb/6_final.gds"
+
+# Revision A's routed layout
+# Revision B joins spare cells by wiring alone, so every cell, the fill, the clock tree and the pins stay
+# where revision A put them, and only the routing layers and their vias may change.
+[frozen]
+start = "build/wse_top/6_final.def"
+keep = ["placement", "base_layers", "clock_tree", "ports", "pins", "pin_order", "outline"]
+layers = ["M1", "V1", "M2", "V2", "M3", "V3", "M4", "V4", "M5", "V5", "M6", "V6", "M7"]
+reason = "revision B is a metal-only change on revision A's masks below M1"
+
+[[goal]]
+figure = "cells_added"
+max = 0
+
+[[goal]]
+figure = "cells_removed"
+max = 0
+
+[[goal]]
+figure = "cells_resized"
+max = 0
+
+[[goal]]
+figure = "cells_moved"
+max = 0
 
 [[mode]]
 name = "func"
@@ -26,16 +50,15 @@ model = ["tb/models/fakeram7_64x256.v"]
 [[macro]]
 name = "fakeram_256x128"
 
-# Hardened partition
-# Gate simulation takes the partition's synthesized netlist as its model, which the partition's own run
-# proves equal to its final netlist, since the partition's RTL checks its own assertions from the random
-# start state before any reset has acted, and the final netlist holds fill cells that have no model.
+# Hardened partition, revision B
+# Gate simulation takes the partition's synthesized revision-B netlist as its model, which the partition's
+# own run proves equal to its final netlist, since the final netlist holds fill cells that have no model.
 [[macro]]
 name = "wse_part"
-lef = "build/wse_part/views/wse_part.lef"
-gds = "build/wse_part/6_final.gds"
-model = ["build/wse_part/1_synth.v"]
-lib = { slow = "build/wse_part/views/wse_part_ss.lib", typical = "build/wse_part/views/wse_part_tt.lib", fast = "build/wse_part/views/wse_part_ff.lib" }
+lef = "build/wse_part_revb/views/wse_part.lef"
+gds = "build/wse_part_revb/6_final.gds"
+model = ["build/wse_part_revb/1_synth.v"]
+lib = { slow = "build/wse_part_revb/views/wse_part_ss.lib", typical = "build/wse_part_revb/views/wse_part_tt.lib", fast = "build/wse_part_revb/views/wse_part_ff.lib" }
 
 # Scan
 [[inserted]]
