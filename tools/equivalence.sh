@@ -47,6 +47,7 @@ fi
 # its enable, while every reset but the synchronizers' first stages is
 # synchronous, so no clock or clear pulse can come from the logic it guards.
 liberty=$(printf "'%s', " $CELL_LIBS $MACRO_LIBS)
+clocks=$(printf "'%s', " ${EQUIVALENCE_CLOCKS:-clk})
 cat > "$work/job.yaml" <<JOB
 input_paths:
   - ['inputs/reference.v', 'inputs/reference.v.boxes']
@@ -57,7 +58,7 @@ liberty_files: [${liberty%, }]
 mode: replace
 golden_x: $golden_x
 coarse_cells: true
-clock: ['clk']
+clock: [${clocks%, }]
 constants: {scan_en: 0, test_mode: 0}
 hints: ['inputs/stages']
 threads: $THREADS
