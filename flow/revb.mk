@@ -5,6 +5,8 @@ REVB_CHANGE   ?= flow/$(LEVEL)_revb.tcl
 REVB_DESIGN   ?= designs/$(LEVEL)_revb.json
 REVB_RTL       = $(if $(wildcard $(REVB_DESIGN)),$(shell python3 -c \
                    'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(REVB_DESIGN)))
+REVB_CLOCKS    = $(if $(wildcard $(REVB_DESIGN)),$(shell python3 -c \
+                   'import json, sys; print(" ".join(c["port"] for c in json.load(open(sys.argv[1]))["clocks"]))' $(REVB_DESIGN)))
 REVB_MAX_GATES = 30
 REVB_LOGS      = $(REVB_OUT)/logs
 
@@ -97,7 +99,7 @@ revb-all:
 # by their real paths.
 revb-equivalence: $(REVB_OUT)/6_final.odb $(REVB_OUT)/1_synth.v
 	SYNTH_DIR=$(REVB_OUT) RTL_FILES="$(REVB_RTL)" MACRO_LIBS="$(realpath $(call revb_views,$(MACRO_LIBS)))" \
-	  $(RUN_EQUIVALENCE) $(REVB_OUT)/6_final.v $(REVB_OUT)/equivalence
+	  EQUIVALENCE_CLOCKS="$(REVB_CLOCKS)" $(RUN_EQUIVALENCE) $(REVB_OUT)/6_final.v $(REVB_OUT)/equivalence
 
 # Layout XOR of the two revisions below M1
 xor-revb: $(REVB_OUT)/6_final.gds $(OUT)/6_final.gds
@@ -126,5 +128,5 @@ xor-revb-fails: $(REVB_OUT)/6_final.gds $(OUT)/6_final.gds
 # rebuilds nothing of revision A.
 RUN_EQUIVALENCE_DIFFERS = tools/equivalence_differs.sh
 revb-equivalence-fails: $(REVB_OUT)/6_final.odb
-	SYNTH_DIR=$(OUT) MACRO_LIBS="$(realpath $(call revb_views,$(MACRO_LIBS)))" \
+	SYNTH_DIR=$(OUT) MACRO_LIBS="$(realpath $(call revb_views,$(MACRO_LIBS)))" EQUIVALENCE_CLOCKS="$(REVB_CLOCKS)" \
 	  $(RUN_EQUIVALENCE_DIFFERS) $(REVB_OUT)/6_final.v $(REVB_OUT)/equivalence_rev_a
