@@ -20,7 +20,8 @@ done
 gatesyn ref --top "$TOP_MODULE" "${libs[@]}" "${boxes[@]}" --remove-port scan_out \
     --findings "$inputs/findings.txt" -o "$inputs/reference.v" $RTL_FILES > "$work/reference.log" 2>&1
 
-# Turn the netlist's scan outputs into wires to match
+# Turn the netlist's scan outputs into wires to match, and tie a partition's scan inputs low as the RTL does
+# The partition reads them only while scan_en is high, which the job holds low.
 python3 - "$netlist" "$inputs/netlist.v" <<'PY'
 import re, sys
 text = open(sys.argv[1]).read()
@@ -28,6 +29,7 @@ head_end = text.index(");") + 2
 head = re.sub(r"\s*,\s*scan_out\s*\)", ")", text[:head_end])
 head = re.sub(r"\bscan_out\s*,\s*", "", head)
 body = re.sub(r"^(\s*)output(\s+\[\d+:0\])?\s+scan_out;", r"\1wire\2 scan_out;", text[head_end:], flags=re.M)
+body = re.sub(r"\.scan_in\(\{([^}]*)\}\)", lambda bits: f".scan_in({bits.group(1).count(',') + 1}'b0)", body)
 open(sys.argv[2], "w").write(head + body)
 PY
 
