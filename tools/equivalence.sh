@@ -21,8 +21,9 @@ gatesyn ref --top "$TOP_MODULE" "${libs[@]}" "${boxes[@]}" --remove-port scan_ou
     --findings "$inputs/findings.txt" -o "$inputs/reference.v" $RTL_FILES > "$work/reference.log" 2>&1
 
 # Turn the netlist's scan outputs into wires to match, and tie a partition's scan inputs low as the RTL does
-# The partition reads them only while scan_en is high, which the job holds low.
-python3 - "$netlist" "$inputs/netlist.v" <<'PY'
+# The partition reads them only while scan_en is high, which the job holds low. Spare flops that stand for
+# RTL registers take those registers' names from EQUIVALENCE_NAMES, which only guides the pairing.
+python3 - "$netlist" "$inputs/netlist.v" "${EQUIVALENCE_NAMES:-}" <<'PY'
 import re, sys
 text = open(sys.argv[1]).read()
 head_end = text.index(");") + 2
@@ -30,6 +31,13 @@ head = re.sub(r"\s*,\s*scan_out\s*\)", ")", text[:head_end])
 head = re.sub(r"\bscan_out\s*,\s*", "", head)
 body = re.sub(r"^(\s*)output(\s+\[\d+:0\])?\s+scan_out;", r"\1wire\2 scan_out;", text[head_end:], flags=re.M)
 body = re.sub(r"\.scan_in\(\{([^}]*)\}\)", lambda bits: f".scan_in({bits.group(1).count(',') + 1}'b0)", body)
+if sys.argv[3]:
+    for line in open(sys.argv[3]):
+        if line.strip():
+            instance, register = line.split()
+            body, count = re.subn(rf"(?<=\s){re.escape(instance)}(?=\s*\()", lambda _: f"\\{register} ", body)
+            if count != 1:
+                sys.exit(f"equivalence: {instance} is named {count} times in the netlist")
 open(sys.argv[2], "w").write(head + body)
 PY
 
