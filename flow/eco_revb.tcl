@@ -188,8 +188,9 @@ proc eco_change {name} {
 # to the spare report with its distance.
 set used {}
 set change_points {}
+set registers_used {}
 proc eco_gate {kind label connections {near {}}} {
-    upvar #0 spares spares used used new_nets new_nets new_points new_points change_points change_points dbu dbu \
+    upvar #0 spares spares used used registers_used registers_used new_nets new_nets new_points new_points change_points change_points dbu dbu \
         change change change_sizes change_sizes
     if {$change eq ""} {
         error "eco: $label belongs to no change"
@@ -266,6 +267,9 @@ proc eco_gate {kind label connections {near {}}} {
         }
     }
     $best setDoNotTouch true
+    if {[string match flop_* $kind]} {
+        lappend registers_used [list [$best getName] $label]
+    }
     set distance_um [expr {$best_distance / double($dbu)}]
     lassign [inst_center $best] sx sy
     dict incr change_sizes $change
@@ -413,6 +417,14 @@ set columns "%-24s %-20s %-16s %-18s %8s %8s %8s %8s %8s"
 puts $file [format $columns spare cell change role spare_x spare_y logic_x logic_y dist_um]
 foreach row $used {
     puts $file [format $columns {*}$row]
+}
+close $file
+
+# List the RTL register that each spare flop stands for
+# The equivalence proof takes these names to pair the registers sooner. It still proves the pairing.
+set file [open $reports/eco_revb_registers.txt w]
+foreach row $registers_used {
+    puts $file [join $row " "]
 }
 close $file
 

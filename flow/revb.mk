@@ -99,7 +99,8 @@ revb-all:
 # by their real paths.
 revb-equivalence: $(REVB_OUT)/6_final.odb $(REVB_OUT)/1_synth.v
 	SYNTH_DIR=$(REVB_OUT) RTL_FILES="$(REVB_RTL)" MACRO_LIBS="$(realpath $(call revb_views,$(MACRO_LIBS)))" \
-	  EQUIVALENCE_CLOCKS="$(REVB_CLOCKS)" $(RUN_EQUIVALENCE) $(REVB_OUT)/6_final.v $(REVB_OUT)/equivalence
+	  EQUIVALENCE_CLOCKS="$(REVB_CLOCKS)" EQUIVALENCE_NAMES=$(REVB_OUT)/reports/eco_revb_registers.txt \
+	  $(RUN_EQUIVALENCE) $(REVB_OUT)/6_final.v $(REVB_OUT)/equivalence
 
 # Layout XOR of the two revisions below M1
 xor-revb: $(REVB_OUT)/6_final.gds $(OUT)/6_final.gds

@@ -33,7 +33,7 @@ eco_gate bufx2 step_far [list A new:step_near Y new:step_n] [list new:step_near 
 # output_begun clears on the synchronized start request and sets on the packer's rate step.
 eco_gate nand2x1 begun_set [list A new:step_n B new:begun_n Y new:begun_set] [list $start_request_sync]
 eco_gate ao22x1 begun_next [list A1 $start_request_sync A2 new:begun_set Y new:begun_next]
-eco_gate flop_clk output_begun [list D new:begun_next QN new:begun_n]
+eco_gate flop_clk $status.output_begun [list D new:begun_next QN new:begun_n]
 
 # Set the flag on a starve after the first block
 # starved clears on the clk reset, while the pclk side is not synced and on the synchronized start request.
@@ -42,13 +42,14 @@ eco_gate nand2x1 starve_clear [list A new:reset_synced B $start_request_sync Y n
 eco_gate ao22x1 starve_quiet [list A1 new:starved_n A2 reg:u_dispatch.starving/QN B1 new:starved_n B2 new:begun_n \
     Y new:starve_quiet]
 eco_gate nor2x1 starved_next [list A new:starve_clear B new:starve_quiet Y new:starved_next]
-eco_gate flop_clk starved [list D new:starved_next QN new:starved_n]
+eco_gate flop_clk $status.starved [list D new:starved_next QN new:starved_n]
 
 # Synchronize it to pclk
-# The first stage takes the flag's QN and holds it inverted, so that the two stages join with no gate between
-# them and the second holds the flag's own polarity.
-eco_gate flop_pclk starved_sync1 [list D new:starved_n QN new:starved_sync1]
-eco_gate flop_pclk starved_sync2 [list D new:starved_sync1 QN new:starved_sync_n]
+# Each stage holds the RTL's polarity, so each takes an inverter on the QN ahead of it.
+eco_gate invx2 starved_copy [list A new:starved_n Y new:starved]
+eco_gate flop_pclk $status.u_starved_sync.stage1 [list D new:starved QN new:starved_sync1_n]
+eco_gate invx2 starved_sync1_copy [list A new:starved_sync1_n Y new:starved_sync1]
+eco_gate flop_pclk $status.u_starved_sync.stage2 [list D new:starved_sync1 QN new:starved_sync_n]
 
 # Merge STATUS.STARVED after the read register
 # The bit is read from the registered index and PSLVERR of the access, while synced and with no start in
