@@ -8,11 +8,12 @@ gds = "build/wse_part_revb/6_final.gds"
 
 # Revision A's routed layout
 # Revision B joins spare cells by wiring alone, so every cell, the fill, the clock tree and the pins stay
-# where revision A put them, and only the routing layers and their vias may change.
+# where revision A put them. The touched nets are routed again on M1 to M6 and their vias, which may
+# change, and the layers above the routing layers must stay as they are.
 [frozen]
 start = "build/wse_part/6_final.def"
 keep = ["placement", "base_layers", "clock_tree", "ports", "pins", "pin_order", "outline"]
-layers = ["M1", "V1", "M2", "V2", "M3", "V3", "M4", "V4", "M5", "V5", "M6"]
+layers = ["V6", "M7", "V7", "M8", "V8", "M9"]
 reason = "revision B is a metal-only change on revision A's masks below M1"
 
 [[goal]]
