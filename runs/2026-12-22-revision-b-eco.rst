@@ -154,7 +154,9 @@ synchronizer kept in the
 RTL's polarity, revision A's synthesis stages as hints and, in a trial copy
 of the script, the resets named (``rst_n`` and ``presetn`` low for three
 cycles, which used 1,453 s of the budget) each left the verdict
-INCONCLUSIVE. No run traced a difference to a port. The top's
+INCONCLUSIVE. No run traced a difference to a port. The same changes applied to revision
+A's synthesized top, as the record *Revision B function* describes, end the
+same way, with no proof and no difference. The top's
 equivalence is therefore open, and the top's revision B must not be
 released on this record.
 
