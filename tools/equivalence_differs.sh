@@ -12,9 +12,9 @@ if "$(dirname "$0")/equivalence.sh" "$netlist" "$work"; then
 fi
 
 # Insist on a verdict, so that a crash or a missing input does not count
-verdict=$(grep -o 'Verdict: [A-Z ]*' "$work/eqcheck.log" | tail -n 1)
+verdict=$(grep -o 'Verdict: [A-Z -]*' "$work/eqcheck.log" | tail -n 1)
 case $verdict in
-    "Verdict: NOT EQUIVALENT"*|"Verdict: INCONCLUSIVE"*)
+    "Verdict: NOT-EQUIVALENT"*|"Verdict: NOT EQUIVALENT"*|"Verdict: INCONCLUSIVE"*)
         echo "equivalence: $netlist differs from the RTL, as it must ($verdict)"
         ;;
     *)
