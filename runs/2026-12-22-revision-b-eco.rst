@@ -132,6 +132,13 @@ of NOT EQUIVALENT or INCONCLUSIVE counts there:
 
     equivalence: build/wse_part_revb/6_final.v differs from the RTL, as it must (Verdict: INCONCLUSIVE )
 
+At the top, the same run ended NOT-EQUIVALENT (exit 1), with its first
+difference at port ``apb_prdata[8]``, which is where STATUS.STARVED joins:
+
+::
+
+    equivalence: build/wse_top_revb/6_final.v differs from the RTL, as it must (Verdict: NOT-EQUIVALENT )
+
 The top's proof did not close. It ended INCONCLUSIVE (exit 2) after about
 four minutes of its 1,500 s budget, with 460 registers of the reference
 left without a partner, among them ``u_pack.round_end``,
