@@ -236,15 +236,16 @@ No level is signed off. A whole run of each is needed, the partition first
 ``-j 14``), one at a time and with the machine's memory to itself, because
 the top's levels check needs the partition's whole run on revision B's GDS.
 
-Not run
--------
+Failed or not run
+-----------------
 
-- The top's equivalence is INCONCLUSIVE, as described above.
+- The top's equivalence is INCONCLUSIVE, as described above, which counts
+  as a failure.
 - No whole sign-off run. Of the checks, function (lock, design, bench,
   coverage, mutants), logic (gatesim, size, equiv, rtl, structure,
   crossings), decks (drc, lvs), power, ir, corners, parasitics, clocks, sdc,
   constrained, exceptions, rebuilt, levels, faults and record were not run
-  on revision B. The crossings check may need the spare flops' names, since
+  on revision B's layout. The crossings check may need the spare flops' names, since
   the configuration lists ``u_ctrl.u_status.starved``, which the routed
   netlist calls ``spare_65_0_flop_clk``.
 - The top's macros, grid and antenna checks and its goals.
