@@ -2,7 +2,8 @@
 
 # The flow times with the mode ports held by case analysis, so a net that they hold constant has no slew
 # and repair never sees it, while sign-off judges its slew all the same. This stage frees them, repairs slew
-# and capacitance on the extracted detailed routes, and routes again only the nets that changed.
+# and capacitance on the extracted detailed routes, repairs setup there with them held, and routes again
+# only the nets that changed.
 
 set_thread_count $::env(THREADS)
 read_db $::env(RESULTS_DIR)/5_route.odb
@@ -59,6 +60,17 @@ remove_fillers
 global_route -start_incremental
 repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
 
+# Repair setup on the extracted routes with the mode ports held again
+# The port budgets count from a reference register chosen on the extracted wires, as sign-off chooses it. A
+# long output path can then miss by a few ps that the global routes' estimate hid.
+source flow/read_constraints.tcl
+set_propagated_clock [all_clocks]
+set setup_before [sta::worst_slack -max]
+repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
+foreach port $::env(MODE_PORTS) {
+    unset_case_analysis [get_ports $port]
+}
+
 detailed_placement
 check_placement -verbose
 
@@ -98,10 +110,15 @@ read_spef $::env(RESULTS_DIR)/5_eco_after.spef
 file delete $::env(RESULTS_DIR)/5_eco_before.spef $::env(RESULTS_DIR)/5_eco_after.spef
 report_check_types -max_slew -max_capacitance -violators > $reports/5_eco_after.txt
 set misses_after [regexp -all -line {VIOLATED} [read [open $reports/5_eco_after.txt]]]
+source flow/read_constraints.tcl
+set_propagated_clock [all_clocks]
+set setup_after [sta::worst_slack -max]
 set file [open $reports/5_eco_summary.txt w]
 puts $file "misses_before $misses_before"
+puts $file [format "setup_before_ps %.1f" $setup_before]
 puts $file "nets_rerouted $rerouted"
 puts $file "misses_after $misses_after"
+puts $file [format "setup_after_ps %.1f" $setup_after]
 close $file
 puts "eco: $misses_after slew and capacitance misses after the repair"
 
