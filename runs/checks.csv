@@ -42,3 +42,4 @@ date,check,level,stage,result,figure,record
 2026-12-22,spares,wse_top,3_place,PASS,after the mode-pin and hold changes,2026-12-22-wse_top-hold.rst
 2026-12-22,flat,engine,6_final,FAIL,top hold change: both sessions out of memory; FF alone +4.8 ps hold,2026-12-22-wse_top-hold.rst
 2026-12-22,flat,engine,6_final,PASS,partition hold change: setup +41.3 ps SS hold +30.3 ps SS +9.9 ps FF,2026-12-22-wse_part-hold.rst
+2026-12-22,drc --seed 3,wse_top,6_final,PASS,0 judged markers on 430 windows; 573 of 2150 covered with the default draw,2026-12-22-wse_top-drc-seeds.rst
