@@ -1,5 +1,10 @@
 # Clock tree, routing, final layout, GDS and partition views
 
+# Level defaults
+# A setting that the level's own file leaves out takes its default here, also in a make started by another
+# level's make, which exports that level's value into the environment.
+level_default = $(if $(filter file override command,$(origin $(1))),$($(1)),$(2))
+
 # Corners
 # The memories have a typical view alone, which serves both corners. A partition has a view for each.
 SLOW_LIB_FILES = $(call corner_libs,SS) $(MACRO_LIBS)
@@ -11,8 +16,7 @@ CTS_BUFFERS          = BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L
 CTS_CLUSTER_SIZE     = 20
 CTS_CLUSTER_DIAMETER = 40
 SETUP_MARGIN         = 10
-HOLD_MARGIN         ?= 10
-
+HOLD_MARGIN         := $(call level_default,HOLD_MARGIN,10)
 # Partition clock taps
 # Each partition is fed from a buffer beside its clock pin, and the top's tree waits behind a chain of
 # buffers, one step of about this many ps each, until its registers meet the partitions' registers.
@@ -34,11 +38,10 @@ MEMORY_TAP_PS_PER_UM = 0.1
 
 # Hold repair
 # HOLD_PADDING = 0 keeps hold repair to the endpoints that miss the hold margin.
-HOLD_PADDING        ?= 1
-
+HOLD_PADDING        := $(call level_default,HOLD_PADDING,1)
 # Routing
-ROUTE_LAYER_ADJUSTMENT ?= 0.1
-SLEW_MARGIN            ?= 15
+ROUTE_LAYER_ADJUSTMENT := $(call level_default,ROUTE_LAYER_ADJUSTMENT,0.1)
+SLEW_MARGIN            := $(call level_default,SLEW_MARGIN,15)
 CAP_MARGIN             = 15
 PORT_BUFFER            = BUFx2_ASAP7_75t_R
 ANTENNA_MARGIN         = 10
@@ -76,10 +79,10 @@ cts: $(OUT)/4_cts.odb
 # MODE_PORTS lists ports under case analysis that the wire repair frees. A level that sets ROUTE_ECO = 1 then
 # repairs slew and capacitance on the routed database with them free, and the repaired database takes the
 # stage's name. The routed one is kept as 5_2_detailed.odb.
-MODE_PORTS ?=
+MODE_PORTS := $(call level_default,MODE_PORTS,)
 ROUTE_SETTINGS = $(ROUTE_LAYER_ADJUSTMENT) $(SLEW_MARGIN) $(CAP_MARGIN) $(PORT_BUFFER) $(ANTENNA_MARGIN) $(SETUP_MARGIN) $(HOLD_MARGIN) $(DONT_USE) \
                  $(MODE_PORTS) $(HOLD_REPAIR_ARGS)
-ROUTE_ECO ?= 0
+ROUTE_ECO := $(call level_default,ROUTE_ECO,0)
 ECO_INPUTS = $(if $(filter 1,$(ROUTE_ECO)),flow/eco.tcl)
 $(OUT)/.route.sum: $(OUT)/4_cts.odb FORCE
 	$(call content_sum,$(OUT)/4_cts.odb flow/route.tcl flow/read_constraints.tcl $(FUNC_SDC) flow/$(LEVEL).mk \

@@ -1,8 +1,8 @@
 # Revision B: metal-only change from spare cells on revision A's routed layout
 
 REVB_OUT       = $(BUILD)/$(LEVEL)_revb
-REVB_CHANGE   ?= flow/$(LEVEL)_revb.tcl
-REVB_DESIGN   ?= designs/$(LEVEL)_revb.json
+REVB_CHANGE   := $(call level_default,REVB_CHANGE,flow/$(LEVEL)_revb.tcl)
+REVB_DESIGN   := $(call level_default,REVB_DESIGN,designs/$(LEVEL)_revb.json)
 REVB_RTL       = $(if $(wildcard $(REVB_DESIGN)),$(shell python3 -c \
                    'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(REVB_DESIGN)))
 REVB_CLOCKS    = $(if $(wildcard $(REVB_DESIGN)),$(shell python3 -c \
@@ -11,7 +11,7 @@ REVB_MAX_GATES = 30
 REVB_LOGS      = $(REVB_OUT)/logs
 
 # The top reads the partition's revision-B views in place of revision A's
-REVB_PART        ?= $(BUILD)/wse_part_revb
+REVB_PART        := $(call level_default,REVB_PART,$(BUILD)/wse_part_revb)
 revb_views     = $(subst $(BUILD)/wse_part/,$(REVB_PART)/,$(1))
 REVB_PART_VIEWS = $(if $(filter wse_part,$(MACRO_MASTERS)),$(REVB_PART)/views/wse_part_final.stamp $(REVB_PART)/6_final.gds)
 
