@@ -43,3 +43,13 @@ date,check,level,stage,result,figure,record
 2026-12-22,flat,engine,6_final,FAIL,top hold change: both sessions out of memory; FF alone +4.8 ps hold,2026-12-22-wse_top-hold.rst
 2026-12-22,flat,engine,6_final,PASS,partition hold change: setup +41.3 ps SS hold +30.3 ps SS +9.9 ps FF,2026-12-22-wse_part-hold.rst
 2026-12-22,drc --seed 3,wse_top,6_final,PASS,0 judged markers on 430 windows; 573 of 2150 covered with the default draw,2026-12-22-wse_top-drc-seeds.rst
+2026-12-22,reset,wse_top RTL and netlists,6_final,PASS,every control output known after both resets,2026-12-22-signoff-pass-4.rst
+2026-12-22,scan,both,6_final,PASS,4 partition chains and 8 top chains shift out after exactly their length,2026-12-22-signoff-pass-4.rst
+2026-12-22,vt,both,6_final,PASS,0% SLVT of 91333 and 89968 cells,2026-12-22-signoff-pass-4.rst
+2026-12-22,power,engine,6_final,PASS,idle 5.0 to 5.2% per partition 6.2% top 5.3% engine (top before its last rebuild),2026-12-22-signoff-pass-4.rst
+2026-12-22,spares,both,6_final,PASS,2.52% and 2.41% of cell area; every cell and flop within 25 um,2026-12-22-signoff-pass-4.rst
+2026-12-22,floorplan,both,3_place,PASS,54.0% and 52.0% at the floorplan; channels 10.79 um,2026-12-22-signoff-pass-4.rst
+2026-12-22,equivalence,wse_part revision B,6_final,PASS,EQUIVALENT exit 0 against the patched RTL,2026-12-22-signoff-pass-4.rst
+2026-12-22,xor,both revision B,6_final,PASS,0 differences on 16 layers below M1 at each level,2026-12-22-signoff-pass-4.rst
+2026-12-22,equivalence,wse_top revision B,6_final,FAIL,INCONCLUSIVE exit 2 on the earlier database; not run on this one,2026-12-22-revision-b-eco.rst
+2026-12-22,xor bad input,wse_part revision B,6_final,FAIL as required,43 differences on 12 layers with one spare moved,2026-12-22-revision-b-eco.rst

@@ -50,3 +50,10 @@ date,level,stage,setup_wns_ps,setup_tns_ps,hold_wns_ps,overflow,drc,cell_area_um
 2026-12-22,wse_part,6_final,21.3,0.0,6.9,0,0,14291.8,2026-12-22-wse_part-hold.rst
 2026-12-22,wse_top,6_final,60.5,0.0,9.9,0,0,16939.8,2026-12-22-wse_part-hold.rst
 2026-12-22,wse_part,3_place,20.1,0.0,18.7,0,not routed,13903.4,2026-12-22-wse_part-island.rst
+2026-12-22,wse_part,6_final,21.3,0.0,6.9,0,0,14291.8,2026-12-22-signoff-pass-4.rst
+2026-12-22,wse_top,6_final,-24.3,-24.3,8.3,0,0,16669.1,2026-12-22-signoff-pass-4.rst
+2026-12-22,wse_top,6_final,-0.5,-0.5,-0.9,0,0,16619.2,2026-12-22-signoff-pass-4.rst
+2026-12-22,wse_part_revb,6_final,26.5,0.0,10.7,0,0,14323.1,2026-12-22-revision-b-eco.rst
+2026-12-22,wse_top_revb,6_final,39.4,,8.0,0,0,,2026-12-22-revision-b-eco.rst
+2026-12-22,wse_part_revb,6_final,24.4,,3.6,0,0,,2026-12-22-signoff-pass-4.rst
+2026-12-22,wse_top_revb,6_final,-13.5,,-0.9,0,0,,2026-12-22-signoff-pass-4.rst
