@@ -73,14 +73,16 @@ all:
 CI_FUNCTION = lock,design,bench,coverage,mutants
 
 # The top's configuration names the partition's synthesized netlist as its model, so that comes first.
-# Revision B's sources are patched into the build folder before its checks. Only the sources are made
-# here, because make revb goes on to revision B's layout.
+# Revision B's sources are patched into the build folder before its checks, and the partition's revision B
+# is synthesized, since the top's revision B names it as the partition's model. Only these are made here,
+# because make revb goes on to revision B's layout.
 CI_REVB = lock,design,bench
 
 ci:
 	$(MAKE) model-check cases-check
 	$(MAKE) LEVEL=wse_part synth
 	$(MAKE) revb-sources
+	$(MAKE) LEVEL=wse_part revb-synth
 	$(MAKE) -j 3 --output-sync=target ci-function-wse_part ci-function-wse_top ci-flow \
 	  ci-revb-wse_part ci-revb-wse_top
 
