@@ -1,32 +1,21 @@
 name,figure,value
-wse_part,bench_cycles,10992
-wse_part,bench_idle_end_ns,13948
-wse_part,bench_idle_start_ns,11948
-wse_part,bench_job_points_per_kcycle,6707
-wse_part,bench_load_end_ns,11584
-wse_part,bench_load_start_ns,6887
-wse_part,bench_points_per_kcycle,7846
-wse_part,bench_read_beats,6478
-wse_part,bench_read_beats_current,2115
-wse_part,bench_read_beats_needed,6478
-wse_part,bench_read_beats_previous,2049
-wse_part,bench_read_beats_side,266
-wse_part,bench_read_beats_velocity,2048
-wse_part,bench_starve_cycles,1431
-wse_part,bench_stored_width_bits,5.983
-wse_part,bench_write_beats,2056
-wse_part,cell_area_um2,14323.1
+wse_part,bench_cycles,10236
+wse_part,bench_load_end_ns,10248
+wse_part,bench_load_start_ns,1320
+wse_part,bench_points_per_kcycle,2000
+wse_part,bench_starve_cycles,977
+wse_part,cell_area_um2,14291.8
 wse_part,core_area_um2,39854.4
 wse_part,die_area_um2,40733.8
 wse_part,excepted_endpoints,0
 wse_part,exceptions,4
-wse_part,hold_slack_ns,0.010127
+wse_part,hold_slack_ns,0.006306
 wse_part,period_ns,1
-wse_part,power_mw,84.7553
-wse_part,setup_slack_ns,0.032785
+wse_part,power_mw,92.9784
+wse_part,setup_slack_ns,0.023651
 wse_part,synth_cells,79168
 wse_part,timed_endpoints,77816
-wse_part,wire_length_um,665701
+wse_part,wire_length_um,665807
 wse_top,bench_cycles,10992
 wse_top,bench_idle_end_ns,13948
 wse_top,bench_idle_start_ns,11948
@@ -43,16 +32,16 @@ wse_top,bench_read_beats_velocity,2048
 wse_top,bench_starve_cycles,1431
 wse_top,bench_stored_width_bits,5.983
 wse_top,bench_write_beats,2056
-wse_top,cell_area_um2,17000
-wse_top,core_area_um2,204559
-wse_top,die_area_um2,206523
+wse_top,cell_area_um2,16619.2
+wse_top,core_area_um2,204532
+wse_top,die_area_um2,206496
 wse_top,excepted_endpoints,1188
 wse_top,exceptions,20
-wse_top,hold_slack_ns,0.008475
+wse_top,hold_slack_ns,0.002047
 wse_top,max_delays_ns,11
 wse_top,period_ns,1
-wse_top,power_mw,399.352
-wse_top,setup_slack_ns,0.095346
-wse_top,synth_cells,69581
-wse_top,timed_endpoints,115097
-wse_top,wire_length_um,1.30356e+06
+wse_top,power_mw,431.29
+wse_top,setup_slack_ns,0.031124
+wse_top,synth_cells,69175
+wse_top,timed_endpoints,115081
+wse_top,wire_length_um,1.28163e+06
