@@ -60,7 +60,7 @@ endef
 model: model-check
 
 .PHONY: all ci ci-flow tool-versions level synth floorplan place views picture equivalence check-floorplan \
-        check-floorplan-fails clean-level signoff FORCE
+        check-floorplan-fails clean-level signoff signoff-layouts FORCE
 FORCE:
 
 all:
@@ -197,17 +197,20 @@ check-floorplan-fails: $(BUILD)/wse_part/1_synth.v
 	@echo "the check failed the wrong outline, as it must"
 
 # Sign-off
-# Every level is built to GDS, the partition first with its final views. The partition's whole sign-off run
-# then goes side by side with the top's layout, and the top's run follows; the project's own checks come last,
-# on the final netlists. Every step runs even after a failure, and the target fails if any did. Each level
-# is judged at the release bars, which compare its figures with runs/signoff.csv. The sign-off writes that
-# record only in a run of its own: after a change that moves the figures, run make signoff
-# SIGNOFF_FLAGS=--record and commit the file. The cores are pinned: the partition's run takes SIGNOFF_CORES
-# beside the layout's THREADS, and the top's run takes SIGNOFF_TOP_CORES alone.
-SIGNOFF_LEVELS = wse_part wse_top
+# Every level of both revisions is built to GDS, the partition's revision A first with its final views. The
+# partition's whole sign-off run then goes side by side with the rest of the layouts: the top's revision A,
+# both levels' revision B from revision A's routed databases, and the XORs of the two revisions. Each
+# remaining run follows alone, the partition's before the top's of the same revision, since the top reads
+# the partition's run; the project's own checks come last, on the final netlists. Every step runs even
+# after a failure, and the target fails if any did. Each configuration is judged at the release bars, which
+# compare its figures with runs/signoff.csv. The sign-off writes that record only in a run of its own: after
+# a change that moves the figures, run make signoff SIGNOFF_FLAGS=--record and commit the file. The cores
+# are pinned: the partition's first run takes SIGNOFF_CORES beside the layouts' THREADS, and each later run
+# takes SIGNOFF_ALONE_CORES alone.
+SIGNOFF_LEVELS = wse_part wse_top wse_part_revb wse_top_revb
 SIGNOFF_FLAGS ?= --release
 SIGNOFF_CORES = 10
-SIGNOFF_TOP_CORES = 14
+SIGNOFF_ALONE_CORES = 14
 OWN_CHECK_STAGES = RESET_STAGE=6_final SCAN_STAGE=6_final SPARE_STAGE=6_final POWER_STAGE=6_final
 
 signoff-level-%: FORCE
@@ -216,21 +219,24 @@ signoff-level-%: FORCE
 	signoff run signoff/$*.toml -j $(SIGNOFF_CORES) --out $(BUILD)/signoff/$* $(SIGNOFF_FLAGS) \
 	  > $(BUILD)/signoff/$*.log 2>&1; status=$$?; tail -1 $(BUILD)/signoff/$*.log; exit $$status
 
-signoff-top-layout: FORCE
+signoff-layouts: FORCE
 	$(MAKE) LEVEL=wse_top gds final-views route-picture
+	$(MAKE) revb-all
 
 signoff:
 	$(MAKE) LEVEL=wse_part gds final-views route-picture
 	@failed=""; \
-	$(MAKE) -k -j 2 --output-sync=target signoff-level-wse_part signoff-top-layout \
-	  || failed="$$failed, partition sign-off or top layout"; \
-	$(MAKE) --no-print-directory SIGNOFF_CORES=$(SIGNOFF_TOP_CORES) signoff-level-wse_top \
-	  || failed="$$failed, signoff wse_top"; \
+	$(MAKE) -k -j 2 --output-sync=target signoff-level-wse_part signoff-layouts \
+	  || failed="$$failed, partition sign-off or layouts"; \
+	for level in $(filter-out wse_part,$(SIGNOFF_LEVELS)); do \
+	  $(MAKE) --no-print-directory SIGNOFF_CORES=$(SIGNOFF_ALONE_CORES) signoff-level-$$level \
+	    || failed="$$failed, signoff $$level"; \
+	done; \
 	$(MAKE) --no-print-directory own-checks $(OWN_CHECK_STAGES) || failed="$$failed, own checks"; \
 	for level in $(SIGNOFF_LEVELS); do tail -1 $(BUILD)/signoff/$$level.log; done; \
 	if [ -n "$$failed" ]; then echo "FAIL signoff: $${failed#, }"; exit 1; fi; \
 	echo "signoff: every step ran to its end and every own check passed;" \
-	  "only a level whose SIGNOFF line above says PASS is signed off"
+	  "only a configuration whose SIGNOFF line above says PASS is signed off"
 
 clean-level:
 	rm -rf $(OUT)

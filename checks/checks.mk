@@ -115,7 +115,8 @@ check-flat-fails:
 OWN_CHECKS = check-reset "check-scan LEVEL=wse_part" "check-scan LEVEL=wse_top" "check-vt LEVEL=wse_part" \
              "check-vt LEVEL=wse_top" check-power "check-spares LEVEL=wse_part" "check-spares LEVEL=wse_top" \
              "check-floorplan LEVEL=wse_part -o $(BUILD)/wse_part/3_place.odb" \
-             "check-floorplan LEVEL=wse_top -o $(BUILD)/wse_top/3_place.odb" check-ir check-flat
+             "check-floorplan LEVEL=wse_top -o $(BUILD)/wse_top/3_place.odb" check-ir check-flat \
+             "xor-revb LEVEL=wse_part" "xor-revb LEVEL=wse_top"
 OWN_CHECKS_FAILS = check-reset-fails check-scan-fails check-vt-fails check-power-fails check-spares-fails \
                    check-ir-fails check-floorplan-fails check-flat-fails
 
