@@ -81,8 +81,11 @@ cts: $(OUT)/4_cts.odb
 # stage's name. The routed one is kept as 5_2_detailed.odb.
 MODE_PORTS := $(call level_default,MODE_PORTS,)
 ROUTE_SETTINGS = $(ROUTE_LAYER_ADJUSTMENT) $(SLEW_MARGIN) $(CAP_MARGIN) $(PORT_BUFFER) $(ANTENNA_MARGIN) $(SETUP_MARGIN) $(HOLD_MARGIN) $(DONT_USE) \
-                 $(MODE_PORTS) $(HOLD_REPAIR_ARGS)
+                 $(MODE_PORTS) $(HOLD_REPAIR_ARGS)$(if $(filter 1,$(ROUTE_ECO)), $(ECO_HOLD_MARGIN))
 ROUTE_ECO := $(call level_default,ROUTE_ECO,0)
+# The ECO's hold margin on the extracted routes, where the flow's timer read the top's worst hold end 3 ps
+# below sign-off's
+ECO_HOLD_MARGIN = 5
 ECO_INPUTS = $(if $(filter 1,$(ROUTE_ECO)),flow/eco.tcl)
 $(OUT)/.route.sum: $(OUT)/4_cts.odb FORCE
 	$(call content_sum,$(OUT)/4_cts.odb flow/route.tcl flow/read_constraints.tcl $(FUNC_SDC) flow/$(LEVEL).mk \

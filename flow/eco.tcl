@@ -2,8 +2,8 @@
 
 # The flow times with the mode ports held by case analysis, so a net that they hold constant has no slew
 # and repair never sees it, while sign-off judges its slew all the same. This stage frees them, repairs slew
-# and capacitance on the extracted detailed routes, repairs setup there with them held, and routes again
-# only the nets that changed.
+# and capacitance on the extracted detailed routes, repairs setup and hold there with them held, and routes
+# again only the nets that changed.
 
 set_thread_count $::env(THREADS)
 read_db $::env(RESULTS_DIR)/5_route.odb
@@ -67,6 +67,12 @@ source flow/read_constraints.tcl
 set_propagated_clock [all_clocks]
 set setup_before [sta::worst_slack -max]
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
+
+# Repair hold on the extracted routes
+# The routing stage pads hold on the global routes' estimate, and the detailed routes of the partitions'
+# output nets came out up to 7 ps faster at FF, so the top's port queues missed by a few ps.
+set hold_before [sta::worst_slack -min]
+repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) {*}$::env(HOLD_REPAIR_ARGS)
 foreach port $::env(MODE_PORTS) {
     unset_case_analysis [get_ports $port]
 }
@@ -113,12 +119,15 @@ set misses_after [regexp -all -line {VIOLATED} [read [open $reports/5_eco_after.
 source flow/read_constraints.tcl
 set_propagated_clock [all_clocks]
 set setup_after [sta::worst_slack -max]
+set hold_after [sta::worst_slack -min]
 set file [open $reports/5_eco_summary.txt w]
 puts $file "misses_before $misses_before"
 puts $file [format "setup_before_ps %.1f" $setup_before]
 puts $file "nets_rerouted $rerouted"
 puts $file "misses_after $misses_after"
 puts $file [format "setup_after_ps %.1f" $setup_after]
+puts $file [format "hold_before_ps %.1f" $hold_before]
+puts $file [format "hold_after_ps %.1f" $hold_after]
 close $file
 puts "eco: $misses_after slew and capacitance misses after the repair"
 

@@ -15,6 +15,29 @@ add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
 add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.16 -pitch 10.8 -offset 1.0
+
+# Halve the M7 pitch over the partitions
+# Each partition draws about 93 mW through its M6 supply pins, and at a 10.8 um pitch the M6 run from a
+# point of the pin to the next M7 strap of its net gave the top's largest drop. The added straps stand
+# midway between the others, over the partitions' columns alone, since the top's column needs its M7
+# tracks for signals.
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set core_x [expr {[[$block getCoreArea] xMin] / double($dbu)}]
+set columns {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] eq "wse_part"} {
+        set box [$inst getBBox]
+        dict set columns [$box xMin] [$box xMax]
+    }
+}
+dict for {x_min x_max} $columns {
+    set left [expr {$x_min / double($dbu) - $core_x}]
+    set right [expr {$x_max / double($dbu) - $core_x - 1.248}]
+    set first [expr {6.4 + 10.8 * ceil(($left - 6.4) / 10.8)}]
+    set count [expr {int(floor(($right - $first) / 10.8)) + 1}]
+    add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.16 -pitch 10.8 -offset $first -number_of_straps $count
+}
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
