@@ -11,9 +11,11 @@ import wse_model as model
 
 
 def read_hex(path):
+    words = []
     with open(path) as handle:
-        return [int(line, 16) for line in handle.read().split()
-                if line and not line.startswith("//")]
+        for line in handle:
+            words += line.split("//")[0].split()
+    return [int(word, 16) for word in words]
 
 
 def locate(settings, address):

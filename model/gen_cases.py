@@ -211,19 +211,19 @@ class Case:
         words += [0] * (32 - len(words))
         return words
 
-    def write(self, output):
+    def write(self, output, header=None):
         folder = os.path.join(output, self.name)
         os.makedirs(folder, exist_ok=True)
         write_lines(os.path.join(folder, "settings.hex"),
-                    ["%08x" % word for word in self.settings_words()])
+                    ["%08x" % word for word in self.settings_words()], header)
         write_lines(os.path.join(folder, "mem_in.hex"),
-                    ["%064x" % beat for beat in self.image.beats])
+                    ["%064x" % beat for beat in self.image.beats], header)
         write_lines(os.path.join(folder, "mem_out.hex"),
-                    ["%064x" % beat for beat in self.result.beats])
+                    ["%064x" % beat for beat in self.result.beats], header)
         write_lines(os.path.join(folder, "rd_err.hex"),
-                    ["%08x" % address for address in self.read_errors] or ["00000000"])
+                    ["%08x" % address for address in self.read_errors] or ["00000000"], header)
         write_lines(os.path.join(folder, "wr_err.hex"),
-                    ["%08x" % address for address in self.write_errors] or ["00000000"])
+                    ["%08x" % address for address in self.write_errors] or ["00000000"], header)
 
 
 def idle_slot_limit(tiles_x, tiles_y, nz):
@@ -237,7 +237,10 @@ def idle_slot_limit(tiles_x, tiles_y, nz):
     return limit
 
 
-def write_lines(path, lines):
+def write_lines(path, lines, header=None):
+    # Put a header in as a comment line, which $readmemh skips
+    if header:
+        lines = ["// " + header] + list(lines)
     with open(path, "w") as handle:
         handle.write("\n".join(lines) + "\n")
 
@@ -287,14 +290,14 @@ def case_tiles_1x2():
                       image_base=0x8000_0000, coefficients=coefficients, velocity=(0.0005, 0.0025))
 
 
-def case_tiles_3x3():
+def case_tiles_3x3(scale_raise=0):
     coefficients = (-120000, 30000, -5000, 700, -60)
-    return small_case("tiles_3x3", 401, 3, 3, 3, scale=100, vel_scale=120, budget=80,
+    return small_case("tiles_3x3", 401, 3, 3, 3, scale=100 + scale_raise, vel_scale=120, budget=80,
                       image_base=0x0123_0000, coefficients=coefficients)
 
 
-def case_width16():
-    case = Case("width16", 501, 2, 2, 6, scale=60, vel_scale=140, budget=256,
+def case_width16(scale_raise=0):
+    case = Case("width16", 501, 2, 2, 6, scale=60 + scale_raise, vel_scale=140, budget=256,
                 image_base=0x2000_0000)
     case.fill(random_field(5011, -32768, 32767), random_field(5012, -32768, 32767),
               random_field(5013, 0, 32767), vel_budget=None)

@@ -136,14 +136,15 @@ def case_prev_slot():
     return case
 
 
-def case_lane_carry():
+def case_lane_carry(scale_raise=0):
     # Fields that hold one value each, with coefficients chosen in the reference model so
     # that at points whose neighbours all lie in the field, the low bits of the distance 1
     # to 3 products make the lanes' accumulator trees carry into bit 6, and the sum lies
     # within 64 of a rounding step of the Laplacian. A wrong carry there changes g by one.
     # With nine planes that holds in plane 4, and P = 2 U keeps g equal to the velocity term.
     value = -1136
-    case = gen_cases.Case("lane_carry", 1301, 2, 2, 9, scale=130, vel_scale=136, budget=256,
+    case = gen_cases.Case("lane_carry", 1301, 2, 2, 9, scale=130 + scale_raise, vel_scale=136,
+                          budget=256,
                           image_base=0x1000_0000, coefficients=(373, 99, -3737, -2159, 9933))
     settings = case.settings
 

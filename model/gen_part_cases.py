@@ -201,14 +201,14 @@ class PartCase:
                   self.active_planes, settings.group_count()]
         return words + [0] * (SETTING_WORDS - len(words))
 
-    def write(self, output):
+    def write(self, output, header=None):
         folder = os.path.join(output, self.name)
         os.makedirs(folder, exist_ok=True)
         gen_cases.write_lines(os.path.join(folder, "settings.hex"),
-                              ["%08x" % word for word in self.settings_words()])
-        gen_cases.write_lines(os.path.join(folder, "cur.hex"), self.cur_lines)
-        gen_cases.write_lines(os.path.join(folder, "aux.hex"), self.aux_lines)
-        gen_cases.write_lines(os.path.join(folder, "out.hex"), self.out_lines)
+                              ["%08x" % word for word in self.settings_words()], header)
+        gen_cases.write_lines(os.path.join(folder, "cur.hex"), self.cur_lines, header)
+        gen_cases.write_lines(os.path.join(folder, "aux.hex"), self.aux_lines, header)
+        gen_cases.write_lines(os.path.join(folder, "out.hex"), self.out_lines, header)
 
 
 def random_coefficients(rng):

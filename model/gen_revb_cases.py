@@ -3,6 +3,7 @@
 
 import argparse
 import collections
+import functools
 import os
 import random
 import sys
@@ -10,11 +11,15 @@ import sys
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 
 import gen_cases
+import gen_extra_cases
+import gen_part_cases
 import wse_model as model
 
 REPOSITORY = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 DEFAULT_OUTPUT = os.path.join(REPOSITORY, "tests", "cases", "revb")
+PART_FOLDER = "part"
 FLOOR = model.EXPONENT_FLOOR["b"]
+HEADER = "Written by model/gen_revb_cases.py from the reference model for revision %s. Do not edit."
 
 # Fewest blocks of each exponent next to the floor that the floor case must hold
 FLOOR_CLASS_MIN = 8
@@ -23,18 +28,31 @@ README = """Revision B test cases
 =====================
 
 The case folders below and this file are written by
-``model/gen_revb_cases.py`` from the reference model with fixed seeds. Do not
-edit them by hand. ``make cases`` writes them again, and ``make cases-check``
-compares a fresh set with this one. The files are those of the other cases.
+``model/gen_revb_cases.py`` from the reference model with fixed seeds, and
+every file's first line says so. Do not edit them by hand. ``make cases``
+writes them again, and ``make cases-check`` compares a fresh set with this
+one. The files are those of the other cases, and the partition's cases in
+``part/`` are those of the partition port cases.
 
-The inputs are encoded as in revision A, and ``mem_out.hex`` is what revision
-B writes, with every block below the exponent floor of {floor} stored at width
-0. Revision A fails these cases wherever a block is flushed.
+The inputs are encoded as in revision A, and the expected outputs are what
+revision B writes, with every block below the exponent floor of {floor} stored
+at width 0 (at the partition's ports, sent with a need of 0). Revision A fails
+these cases wherever a block is flushed.
+
+Cases of the top
+----------------
+
+Every case of revision A's top-level testbench is here with revision B's
+output, and two more. Three of them would be flushed whole at their own scales,
+which would leave nothing of what they are for (full-width blocks, the lanes'
+carries, and the write traffic of the runs with stalls and resets). They are
+written with the field scale raised, which moves their exponents and leaves
+their mantissas and widths as they are: ``tiles_3x3`` and ``width16`` by 128
+and ``lane_carry`` by 16.
 
 =========== ================================================================
 case        use
 =========== ================================================================
-workload    the workload case's inputs, with revision B's output
 floor       one tile whose output blocks lie on both sides of the floor,
             with at least {floor_min} blocks each at exponents {below}, {floor}
             and {above}
@@ -45,6 +63,19 @@ Output blocks by exponent, with the blocks that revision A would have stored
 at a width above 0 but revision B flushes:
 
 {table}
+
+Cases of the partition
+----------------------
+
+Every partition port case is here with the same tokens and revision B's
+output tokens, and ``floor``, whose output blocks lie on both sides of the
+floor, with at least {floor_min} blocks each at exponents {below}, {floor} and
+{above}.
+
+Output tokens by exponent, with the tokens that revision A would have sent
+with a need above 0 but revision B sends with a need of 0:
+
+{part_table}
 """
 
 
@@ -77,11 +108,33 @@ def case_group():
     return case
 
 
-CASES = {
-    "workload": gen_cases.case_workload,
+def part_case_floor():
+    # Put the scale 6 above the floor, so that most output exponents lie within 2 of it.
+    return gen_part_cases.PartCase("floor", 1502, 1, 2, 1, 6, scale=134, vel_scale=128,
+                                   coefficients=model.RESET_COEFFICIENTS, amplitude=3000,
+                                   velocity=(0.1, 0.2))
+
+
+CASES = dict(gen_cases.CASES)
+CASES.update(gen_extra_cases.CASES)
+CASES.update({
     "floor": case_floor,
     "group": case_group,
+})
+
+# Raise the scales of the cases that the floor would flush whole
+# Their checks need stored bits: full-width blocks, the lanes' carries and the write traffic of the
+# stall and reset runs. Raising the field scale moves the exponents alone.
+SCALE_RAISE = {
+    "tiles_3x3": (gen_cases.case_tiles_3x3, 128),
+    "width16": (gen_cases.case_width16, 128),
+    "lane_carry": (gen_extra_cases.case_lane_carry, 16),
 }
+for name, (make, raise_by) in SCALE_RAISE.items():
+    CASES[name] = functools.partial(make, scale_raise=raise_by)
+
+PART_CASES = dict(gen_part_cases.CASES)
+PART_CASES["floor"] = part_case_floor
 
 
 # Output census
@@ -119,8 +172,8 @@ def census(case, revision):
     return counts
 
 
-def census_table(rows):
-    header = ("case", str(FLOOR - 1), str(FLOOR), str(FLOOR + 1), "flushed", "width")
+def census_table(rows, last):
+    header = ("case", str(FLOOR - 1), str(FLOOR), str(FLOOR + 1), "flushed", last)
     sizes = [max(len(row[column]) for row in rows + [header]) for column in range(len(header))]
     rule = " ".join("=" * size for size in sizes)
     lines = [rule, " ".join(text.ljust(size) for text, size in zip(header, sizes)).rstrip(), rule]
@@ -130,40 +183,81 @@ def census_table(rows):
     return "\n".join(lines)
 
 
+def part_census(case, revision):
+    """Count output tokens by exponent next to the floor, and those that the floor flushes."""
+    counts = collections.Counter()
+    needs = {}
+    for name in ("a", revision):
+        model.use_revision(name)
+        case.rng = random.Random(0)
+        case.build()
+        needs[name] = [(int(line[6:8], 16), int(line[2:4], 16)) for line in case.out_lines]
+    model.use_revision(revision)
+    for (exponent, need_a), (_, need) in zip(needs["a"], needs[revision]):
+        if FLOOR - 1 <= exponent <= FLOOR + 1:
+            counts[exponent] += 1
+        if need_a > 0 and need == 0:
+            counts["flushed"] += 1
+    return counts
+
+
+def check_floor_classes(name, counts):
+    for exponent in (FLOOR - 1, FLOOR, FLOOR + 1):
+        if counts[exponent] < FLOOR_CLASS_MIN:
+            raise RuntimeError("%s: %d blocks at exponent %d, fewer than %d"
+                               % (name, counts[exponent], exponent, FLOOR_CLASS_MIN))
+
+
 def main():
     parser = argparse.ArgumentParser(description="Write the revision B test cases.")
     parser.add_argument("--output", default=DEFAULT_OUTPUT)
     parser.add_argument("--revision", default="b", choices=sorted(model.EXPONENT_FLOOR),
                         help="revision whose output the cases expect")
-    parser.add_argument("cases", nargs="*", default=list(CASES))
+    parser.add_argument("cases", nargs="*", help="cases to write, part/NAME for a partition case")
     arguments = parser.parse_args()
+    names = arguments.cases or list(CASES) + [PART_FOLDER + "/" + name for name in PART_CASES]
+    header = HEADER % arguments.revision.upper()
 
     rows = []
-    for name in arguments.cases:
+    part_rows = []
+    for name in names:
         print("case %s: building" % name, flush=True)
+        part_name = name[len(PART_FOLDER) + 1:] if name.startswith(PART_FOLDER + "/") else None
 
-        # Encode the inputs as revision A did, then run the job as the chosen revision
+        # Encode the inputs as revision A did, then take the output of the chosen revision
         model.use_revision("a")
+        if part_name:
+            case = PART_CASES[part_name]()
+            state = case.rng.getstate()
+            counts = part_census(case, arguments.revision)
+            case.rng.setstate(state)
+            case.build()
+            case.write(os.path.join(arguments.output, PART_FOLDER), header)
+            if part_name == "floor":
+                check_floor_classes(name, counts)
+            part_rows.append((part_name, str(counts[FLOOR - 1]), str(counts[FLOOR]),
+                              str(counts[FLOOR + 1]), str(counts["flushed"]), str(len(case.out_lines))))
+            print("case %s: %d output tokens, %d sent with need 0 by the floor"
+                  % (name, len(case.out_lines), counts["flushed"]), flush=True)
+            continue
+
         case = CASES[name]()
         model.use_revision(arguments.revision)
         case.run()
-        case.write(arguments.output)
-
+        case.write(arguments.output, header)
         counts = census(case, arguments.revision)
         if name == "floor":
-            for exponent in (FLOOR - 1, FLOOR, FLOOR + 1):
-                if counts[exponent] < FLOOR_CLASS_MIN:
-                    raise RuntimeError("floor: %d blocks at exponent %d, fewer than %d"
-                                       % (counts[exponent], exponent, FLOOR_CLASS_MIN))
+            check_floor_classes(name, counts)
         rows.append((name, str(counts[FLOOR - 1]), str(counts[FLOOR]), str(counts[FLOOR + 1]),
                      str(counts["flushed"]), "%.3f" % case.status.average_width))
         print("case %s: %d beats, average width %.3f, %d blocks flushed by the floor"
               % (name, case.length, case.status.average_width, counts["flushed"]), flush=True)
 
-    if sorted(arguments.cases) == sorted(CASES):
+    if not arguments.cases:
         with open(os.path.join(arguments.output, "README.rst"), "w") as handle:
-            handle.write(README.format(floor=FLOOR, below=FLOOR - 1, above=FLOOR + 1,
-                                       floor_min=FLOOR_CLASS_MIN, table=census_table(rows)))
+            handle.write(README.format(
+                floor=FLOOR, below=FLOOR - 1, above=FLOOR + 1, floor_min=FLOOR_CLASS_MIN,
+                table=census_table(rows, "width"), part_table=census_table(part_rows, "tokens")))
 
 
 if __name__ == "__main__":
