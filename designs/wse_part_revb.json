@@ -32,51 +32,27 @@
     "sync": true
   },
   "bench": {
-    "top": "wse_revb_tb",
+    "top": "wse_part_tb",
     "files": [
-      "build/revb/rtl/wse_axi_slice.v",
-      "build/revb/rtl/wse_ctrl.v",
-      "build/revb/rtl/wse_ctrl_status.v",
-      "build/revb/rtl/wse_dispatch.v",
-      "build/revb/rtl/wse_pack.v",
-      "build/revb/rtl/wse_pack_queue.v",
-      "build/revb/rtl/wse_rate.v",
-      "build/revb/rtl/wse_rd_fifo.v",
-      "build/revb/rtl/wse_rd_mgr.v",
-      "build/revb/rtl/wse_rd_snoop.v",
-      "build/revb/rtl/wse_rd_stream.v",
-      "build/revb/rtl/wse_rd_walk.v",
-      "build/revb/rtl/wse_reset_sync.v",
-      "build/revb/rtl/wse_rtn_buf.v",
-      "build/revb/rtl/wse_sram_256x256.v",
-      "build/revb/rtl/wse_sram_64x256.v",
-      "build/revb/rtl/wse_sync.v",
-      "build/revb/rtl/wse_top.v",
-      "build/revb/rtl/wse_unpack.v",
-      "build/revb/rtl/wse_wcb.v",
-      "build/revb/rtl/wse_wr_mgr.v",
-      "tb/wse_tb_pkg.sv",
-      "tb/wse_axi_mem.sv",
-      "tb/wse_apb_host.sv",
-      "tb/wse_revb_tb.sv"
+      "tb/wse_part_tb.sv"
     ],
     "inc": [],
     "data": [
-      "tests/cases/revb/workload",
-      "tests/cases/revb/floor",
-      "tests/cases/revb/group"
+      "tests/cases/revb/part"
     ],
     "seconds": 4,
     "timescale": "1ns/1ps",
     "plusargs": [
-      "+test=workload",
-      "+test=floor",
-      "+test=starve",
-      "+test=reset_clk",
-      "+test=reset_apb",
-      "+test=stalls +seed=7"
-    ],
-    "instance": "dut.u_part0"
+      "+cases=tests/cases/revb/part +test=workload",
+      "+cases=tests/cases/revb/part +case=walk +seed=1",
+      "+cases=tests/cases/revb/part +case=deep +seed=2",
+      "+cases=tests/cases/revb/part +case=ring +seed=3",
+      "+cases=tests/cases/revb/part +case=full +seed=4 +gap_pct=40 +credit_delay_max=40",
+      "+cases=tests/cases/revb/part +case=digits +seed=6",
+      "+cases=tests/cases/revb/part +case=signs +seed=7 +gap_pct=0 +credit_delay_max=0",
+      "+cases=tests/cases/revb/part +test=errors +case=full +seed=5",
+      "+cases=tests/cases/revb/part +case=floor +seed=8"
+    ]
   },
   "spec": "doc/plan.rst",
   "model": "model/wse_model.py",
