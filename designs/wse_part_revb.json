@@ -37,21 +37,24 @@
       "tb/wse_part_tb.sv"
     ],
     "inc": [],
+    "defines": [
+      "REVISION_B"
+    ],
     "data": [
       "tests/cases/revb/part"
     ],
     "seconds": 4,
     "timescale": "1ns/1ps",
     "plusargs": [
-      "+cases=tests/cases/revb/part +test=workload",
-      "+cases=tests/cases/revb/part +case=walk +seed=1",
-      "+cases=tests/cases/revb/part +case=deep +seed=2",
-      "+cases=tests/cases/revb/part +case=ring +seed=3",
-      "+cases=tests/cases/revb/part +case=full +seed=4 +gap_pct=40 +credit_delay_max=40",
-      "+cases=tests/cases/revb/part +case=digits +seed=6",
-      "+cases=tests/cases/revb/part +case=signs +seed=7 +gap_pct=0 +credit_delay_max=0",
-      "+cases=tests/cases/revb/part +test=errors +case=full +seed=5",
-      "+cases=tests/cases/revb/part +case=floor +seed=8"
+      "+test=workload",
+      "+case=walk +seed=1",
+      "+case=deep +seed=2",
+      "+case=ring +seed=3",
+      "+case=full +seed=4 +gap_pct=40 +credit_delay_max=40",
+      "+case=digits +seed=6",
+      "+case=signs +seed=7 +gap_pct=0 +credit_delay_max=0",
+      "+test=errors +case=full +seed=5",
+      "+case=floor +seed=8"
     ]
   },
   "spec": "doc/plan.rst",

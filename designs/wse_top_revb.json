@@ -65,28 +65,48 @@
     }
   ],
   "bench": {
-    "top": "wse_revb_tb",
+    "top": "wse_tb",
     "files": [
       "tb/wse_tb_pkg.sv",
       "tb/wse_axi_mem.sv",
       "tb/wse_apb_host.sv",
-      "tb/wse_revb_tb.sv"
+      "tb/wse_tb.sv"
     ],
     "inc": [],
+    "defines": [
+      "REVISION_B"
+    ],
     "data": [
-      "tests/cases/revb/workload",
+      "tests/cases/revb/coefs_2x2",
+      "tests/cases/revb/errors",
       "tests/cases/revb/floor",
-      "tests/cases/revb/group"
+      "tests/cases/revb/group",
+      "tests/cases/revb/lane_carry",
+      "tests/cases/revb/prev_slot",
+      "tests/cases/revb/rate_burst",
+      "tests/cases/revb/rd_tables",
+      "tests/cases/revb/tiles_1x1",
+      "tests/cases/revb/tiles_1x2",
+      "tests/cases/revb/tiles_3x3",
+      "tests/cases/revb/width16",
+      "tests/cases/revb/workload",
+      "tests/cases/revb/wr_error"
     ],
     "seconds": 4,
     "timescale": "1ns/1ps",
     "plusargs": [
       "+test=workload",
-      "+test=floor",
-      "+test=starve",
+      "+test=tiles_1x1,floor",
+      "+test=tiles_1x2",
+      "+test=tiles_3x3",
+      "+test=width16",
+      "+test=errors",
+      "+test=wr_error",
       "+test=reset_clk",
       "+test=reset_apb",
-      "+test=stalls +seed=7"
+      "+test=status,starve",
+      "+test=stalls +seed=7",
+      "+test=decerr"
     ]
   },
   "spec": "doc/plan.rst",

@@ -110,7 +110,11 @@ module wse_part_tb;
   // Run state
   string        test;
   string        case_name;
+`ifdef REVISION_B
+  string        cases_root = "tests/cases/revb/part";
+`else
   string        cases_root = "tests/cases/part";
+`endif
   int           seed = 1;
   int           errors = 0;
   real          watchdog_us = 200.0;

@@ -165,9 +165,22 @@ module wse_tb;
   int           errors = 0;
   logic [31:0]  settings [32];
   string        case_dir;
-  string        cases_root = "tests/cases";
   longint       start_cycle;
   real          watchdog_us = 400.0;
+
+  // Revision B: the exponent floor and STATUS.STARVED
+  // A build with REVISION_B defined takes revision B's cases and adds its checks. starved_expect is 0 or
+  // 1 where STARVED is known, and -1 while a job may still set it.
+  localparam int EXPONENT_FLOOR = 128;
+`ifdef REVISION_B
+  bit           revision_b = 1'b1;
+  string        cases_root = "tests/cases/revb";
+`else
+  bit           revision_b = 1'b0;
+  string        cases_root = "tests/cases";
+`endif
+  int           starved_expect = 0;
+  bit           floor_classes = 1'b0;
 
   // Generate the clocks
   initial begin
@@ -198,6 +211,18 @@ module wse_tb;
     $display("%0.1f ns: %s", $realtime, message);
   endfunction
 
+  // Follow STARVED through every STATUS read of revision B
+  // The flag is sticky, so once it is known it may change only at a start or a reset, and a job may
+  // set it but never clear it.
+  function automatic void track_starved(logic [31:0] status);
+    if (status[31:9] !== '0)
+      fail($sformatf("STATUS 0x%08h has bits set above STARVED", status));
+    if (starved_expect >= 0 && status[8] !== starved_expect[0])
+      fail($sformatf("STARVED %0d, expected %0d (STATUS %s)", status[8], starved_expect, status_text(status)));
+    if (starved_expect < 0 && status[8] === 1'b1)
+      starved_expect = 1;
+  endfunction
+
   // Register access
   task automatic reg_write(logic [11:0] addr, logic [31:0] data, bit expect_error = 1'b0,
                            logic [3:0] strb = 4'hF);
@@ -205,6 +230,8 @@ module wse_tb;
     apb.write(addr, data, strb, error);
     if (error != expect_error)
       fail($sformatf("write 0x%08h to 0x%03h: pslverr %0d, expected %0d", data, addr, error, expect_error));
+    if (addr == REG_CTRL && data[0] && strb[0] && !error)
+      starved_expect = -1;
   endtask
 
   task automatic reg_read(logic [11:0] addr, output logic [31:0] data, input bit expect_error = 1'b0);
@@ -212,6 +239,8 @@ module wse_tb;
     apb.read(addr, data, error);
     if (error != expect_error)
       fail($sformatf("read of 0x%03h: pslverr %0d, expected %0d", addr, error, expect_error));
+    if (revision_b && addr == REG_STATUS)
+      track_starved(data);
   endtask
 
   task automatic reg_check(logic [11:0] addr, logic [31:0] expected, string what);
@@ -221,10 +250,13 @@ module wse_tb;
       fail($sformatf("%s: 0x%03h reads 0x%08h, expected 0x%08h", what, addr, data, expected));
   endtask
 
+  // Compare STATUS; in revision B, STARVED is left to the tracking above
   task automatic status_check(logic [31:0] expected, string what);
     logic [31:0] data;
+    logic [31:0] mask;
+    mask = revision_b ? ~ST_STARVED : '1;
     reg_read(REG_STATUS, data);
-    if (data !== expected)
+    if ((data & mask) !== (expected & mask))
       fail($sformatf("%s: STATUS %s, expected %s", what, status_text(data), status_text(expected)));
   endtask
 
@@ -389,6 +421,16 @@ module wse_tb;
     reg_read(REG_STARVE_CYCLES, starve_cycles);
     if (starve_cycles > mem.cycle - start_cycle)
       fail($sformatf("%s: STARVE_CYCLES %0d exceeds the job's %0d cycles", what, starve_cycles, mem.cycle - start_cycle));
+
+    // Take STARVED as the job left it, which needs a counted starve, and check the floor
+    if (revision_b) begin
+      logic [31:0] status;
+      reg_read(REG_STATUS, status);
+      if (status[8] && starve_cycles == 0)
+        fail($sformatf("%s: STARVED with no starve cycle counted", what));
+      starved_expect = status[8];
+      check_floor(what, floor_classes);
+    end
     note($sformatf("%s: %0d read beats (%0d errors), %0d write beats (%0d error responses), mean width %0.3f, %0d starve cycles",
                    what, mem.read_beats, mem.read_error_responses, mem.write_beats,
                    mem.write_error_responses, mean_width, starve_cycles));
@@ -517,7 +559,9 @@ module wse_tb;
     wait_irq(job_limit(1), seen);
     if (!seen)
       return;
+    floor_classes = revision_b;
     finish_job(32'h0, "workload", mean_width);
+    floor_classes = 1'b0;
 
     // Throughput from the second group on
     if (mem.group_count < 2 || mem.group_first_write[1] < 0) begin
@@ -554,6 +598,8 @@ module wse_tb;
     $display("FIGURE read_beats_velocity %0d", mem.read_beats_by_id[2]);
     $display("FIGURE read_beats_side %0d", mem.read_beats_by_id[3]);
     $display("FIGURE stored_width_bits %0.3f", mean_width);
+    if (revision_b)
+      $display("FIGURE starved %0d", starved_expect);
     clear_irq();
 
     // Idle window with both clocks running
@@ -581,12 +627,14 @@ module wse_tb;
 
     #0.37;
     rst_n = 1'b0;
+    starved_expect = -1;
     note("rst_n asserted");
     repeat (40) @(posedge clk);
     reg_read(REG_STATUS, status);
     note($sformatf("STATUS in reset %s", status_text(status)));
     #0.29;
     rst_n = 1'b1;
+    starved_expect = 0;
     note("rst_n released");
 
     // Poll back to back until the abort arrives
@@ -615,6 +663,8 @@ module wse_tb;
     if (seen)
       finish_job(32'h0, "job after rst_n", mean_width);
     clear_irq();
+    if (revision_b)
+      reset_clk_starved();
   endtask
 
   // presetn alone in the middle of a job
@@ -637,6 +687,7 @@ module wse_tb;
     if (mem.tables_written() == mem.field_records)
       fail("the job ended before presetn could be asserted in it");
     presetn = 1'b0;
+    starved_expect = -1;
     note("presetn asserted");
     repeat (4) @(posedge pclk);
     #1.0;
@@ -694,6 +745,7 @@ module wse_tb;
     repeat (3) @(posedge pclk);
     #1.3;
     presetn = 1'b1;
+    starved_expect = 0;
     note("presetn pulsed while idle");
     apb.write(REG_GEOMETRY, 32'h0001_0101, 4'hF, error);
     reg_read(REG_STATUS, status);
@@ -723,6 +775,8 @@ module wse_tb;
     if (mem.read_bursts + mem.write_bursts != bursts)
       fail("a start with zero geometry made memory traffic");
     clear_irq();
+    if (revision_b)
+      reset_apb_starved();
   endtask
 
   // Register behaviour, refusals and the zero-geometry start
@@ -904,33 +958,380 @@ module wse_tb;
     run_case("errors");
   endtask
 
+  // Bits of a record's block stream, as the specification numbers them
+  function automatic logic [7:0] stream_byte(logic [31:0] record_addr, int offset);
+    logic [7:0] value;
+    for (int i = 0; i < 8; i++) begin
+      int position;
+      logic [31:0] addr;
+      position = offset + i;
+      addr = record_addr + 32 * (1 + position / 256);
+      value[i] = mem.in_image(addr) ? mem.mem[(addr - mem.image_base) / 32][position % 256] : 1'bx;
+    end
+    return value;
+  endfunction
+
+  // Check the floor on every written block, and count the blocks next to it
+  task automatic check_floor(string what, bit need_each_class);
+    int below = 0;
+    int at_floor = 0;
+    int above = 0;
+    int flushed = 0;
+    int wrong = 0;
+    for (int record = 0; record < mem.field_records; record++) begin
+      logic [31:0] addr;
+      logic [255:0] widths;
+      int offset;
+      addr = mem.field_base[3] + 2048 * record;
+      if (!mem.in_image(addr))
+        continue;
+      widths = mem.mem[(addr - mem.image_base) / 32];
+      offset = 0;
+      for (int block = 0; block < TILE_BLOCKS; block++) begin
+        int width;
+        int exponent;
+        width = widths[5 * block +: 5];
+        exponent = stream_byte(addr, offset);
+        if (exponent < EXPONENT_FLOOR && width != 0) begin
+          if (wrong < 4)
+            $display("ERROR %s: record %0d block %0d has exponent %0d below the floor and width %0d",
+                     what, record, block, exponent, width);
+          wrong++;
+        end
+        if (exponent == EXPONENT_FLOOR - 1)
+          below++;
+        if (exponent == EXPONENT_FLOOR && width > 0)
+          at_floor++;
+        if (exponent == EXPONENT_FLOOR + 1 && width > 0)
+          above++;
+        if (exponent > 0 && exponent < EXPONENT_FLOOR)
+          flushed++;
+        offset += 8 + 16 * width;
+      end
+    end
+    if (wrong > 0)
+      fail($sformatf("%s: %0d blocks below the floor were stored with a width", what, wrong));
+    if (need_each_class && (below == 0 || at_floor == 0 || above == 0))
+      fail($sformatf("%s: blocks at exponents %0d, %0d and %0d with a width: %0d, %0d and %0d, expected some of each",
+                     what, EXPONENT_FLOOR - 1, EXPONENT_FLOOR, EXPONENT_FLOOR + 1, below, at_floor, above));
+    note($sformatf("%s: %0d nonzero blocks flushed below the floor, %0d at exponent %0d, %0d stored at %0d and %0d at %0d",
+                   what, flushed, below, EXPONENT_FLOOR - 1, at_floor, EXPONENT_FLOOR, above, EXPONENT_FLOOR + 1));
+  endtask
+
+  task automatic starved_check(bit expected, string what);
+    logic [31:0] status;
+    reg_read(REG_STATUS, status);
+    if (status[8] !== expected)
+      fail($sformatf("%s: STARVED %0d, expected %0d (STATUS %s)", what, status[8], expected, status_text(status)));
+  endtask
+
+  // Hold back every read beat for a while once the job writes, which starves the partitions mid-tile
+  task automatic hold_reads_mid_job(int cycles);
+    int saved_gap;
+    longint deadline;
+    deadline = mem.cycle + job_limit(2);
+    while (mem.write_beats == 0 && mem.cycle < deadline)
+      @(posedge clk);
+    if (mem.write_beats == 0)
+      fail("the job never wrote, so reads were not held");
+    saved_gap = mem.r_gap_pct;
+    mem.r_gap_pct = 100;
+    note($sformatf("read beats held for %0d cycles after %0d write beats", cycles, mem.write_beats));
+    repeat (cycles) @(posedge clk);
+    mem.r_gap_pct = saved_gap;
+  endtask
+
+  // Poll STATUS until the interrupt, noting whether STARVED showed while BUSY
+  task automatic watch_job(longint limit_cycles, output bit seen, output bit starved_busy);
+    logic [31:0] status;
+    longint deadline;
+    deadline = mem.cycle + limit_cycles;
+    seen = 1'b0;
+    starved_busy = 1'b0;
+    while (mem.cycle < deadline && !seen) begin
+      reg_read(REG_STATUS, status);
+      if (status[0] && status[8])
+        starved_busy = 1'b1;
+      seen = irq === 1'b1;
+    end
+    if (!seen)
+      fail($sformatf("no interrupt within %0d cycles", limit_cycles));
+  endtask
+
+  // Run one job of a case; hold is the number of cycles of held reads, 0 for none, and starved is the
+  // flag expected at the interrupt, or -1 where the run does not decide it
+  task automatic starve_job(string name, int hold, int starved, bit watch);
+    bit seen;
+    bit starved_busy;
+    real mean_width;
+    load_case(name);
+    program_settings();
+    start_job();
+
+    // The start clears the flag at once, and no block has left yet
+    starved_expect = 0;
+    status_check(ST_SYNCED | ST_BUSY, {name, ": STATUS in the cycle after the start"});
+    starved_expect = -1;
+    if (hold > 0)
+      hold_reads_mid_job(hold);
+    if (watch)
+      watch_job(job_limit(hold > 0 ? 3 : 1), seen, starved_busy);
+    else
+      wait_irq(job_limit(hold > 0 ? 3 : 1), seen);
+    if (seen) begin
+      note($sformatf("%s: interrupt after %0d cycles", name, mem.cycle - start_cycle));
+      finish_job(32'h0, name, mean_width);
+      if (starved >= 0 && starved_expect != starved)
+        fail($sformatf("%s: STARVED %0d at the interrupt, expected %0d", name, starved_expect, starved));
+      if (watch && starved_expect == 1 && !starved_busy)
+        fail($sformatf("%s: STARVED showed only at the interrupt, never while BUSY", name));
+    end
+    clear_irq();
+  endtask
+
+  // Idle with both clocks running, reading STATUS now and then
+  task automatic idle_check(int cycles, bit starved, string what);
+    repeat (cycles / 100) begin
+      repeat (100) @(posedge clk);
+      starved_check(starved, what);
+    end
+  endtask
+
+  // Wait until STARVED shows in a job whose reads are held
+  task automatic wait_starved(string what);
+    logic [31:0] status;
+    int polls = 0;
+    hold_reads_mid_job(3000);
+    do begin
+      reg_read(REG_STATUS, status);
+      polls++;
+    end while (!status[8] && polls < 500);
+    if (!status[8])
+      fail($sformatf("%s: STARVED never showed while reads were held: %s", what, status_text(status)));
+  endtask
+
+  // Blocks just below, at and above the floor
+  task automatic test_floor();
+    floor_classes = 1'b1;
+    run_case("floor");
+    floor_classes = 1'b0;
+  endtask
+
+  // Set by a starve in the middle of a tile, not by the first planes' wait or idle; held until a start
+  task automatic test_starve();
+    logic [31:0] data;
+    logic [31:0] starve_cycles;
+    bit seen;
+    bit error;
+
+    mem.configure(32, 32, 16, 16, 100, 100, 100, 0, 0, 1'b1);
+    idle_check(2000, 1'b0, "idle before the starve jobs");
+
+    // One tile at full speed: the lanes wait only for the first planes
+    starve_job("floor", 0, 0, 1'b1);
+    reg_read(REG_STARVE_CYCLES, starve_cycles);
+    if (starve_cycles < 300)
+      fail($sformatf("floor: %0d starve cycles, too few to show the first planes' wait", starve_cycles));
+    note($sformatf("first planes' wait of %0d cycles left STARVED at 0", starve_cycles));
+
+    // Reads held mid-job
+    starve_job("group", 3000, 1, 1'b1);
+
+    // Held through idle, reads and writes of every register
+    idle_check(2000, 1'b1, "idle after a starved job");
+    apb.write(REG_STATUS, 32'hFFFF_FFFF, 4'hF, error);
+    reg_write(REG_IRQ, 32'hFFFF_FFFF);
+    reg_write(REG_CTRL, 32'h0);
+    reg_write(REG_BUDGET, 32'h60);
+    status_check(ST_SYNCED | ST_DONE | ST_STARVED, "STATUS after writes to the registers");
+
+    // Read the other registers and the unlisted offsets whose index ends as STATUS's does, none of
+    // which may take the flag
+    reg_check(REG_CTRL, 32'h0, "CTRL with STARVED set");
+    reg_check(REG_IRQ, 32'h0, "IRQ with STARVED set");
+    for (int i = 0; i < 12; i++)
+      reg_check(REG_CUR_BASE + 12'(4 * i), setting_readback(REG_CUR_BASE + 12'(4 * i), settings[i]),
+                "setting with STARVED set");
+    reg_check(REG_ID, ID_VALUE, "ID with STARVED set");
+    for (int i = 0; i < 4; i++) begin
+      logic [11:0] offset;
+      offset = 12'h084 + 12'(i * 128);
+      reg_read(offset, data, 1'b1);
+      if (data !== 32'h0)
+        fail($sformatf("unlisted offset 0x%03h reads 0x%08h with STARVED set", offset, data));
+    end
+    starved_check(1'b1, "after reads of the other registers");
+    note("STARVED held through idle, reads and writes, and shown in STATUS alone");
+
+    // The next accepted start clears it, and this job does not set it again
+    starve_job("floor", 0, 0, 1'b1);
+
+    // So does a start with zero geometry
+    starve_job("group", 3000, 1, 1'b0);
+    reg_write(REG_GEOMETRY, 32'h0);
+    reg_write(REG_CTRL, CTRL_START | CTRL_IRQ_EN);
+    starved_expect = 0;
+    status_check(ST_SYNCED | ST_BUSY, "STATUS in the cycle after a zero-geometry start");
+    wait_irq(1000, seen);
+    if (seen)
+      status_check(ST_SYNCED | ST_DONE, "STATUS after a zero-geometry start");
+    clear_irq();
+  endtask
+
+  // rst_n alone, while idle and mid-job, with STARVED set
+  task automatic reset_clk_starved();
+    logic [31:0] status;
+    int polls;
+
+    mem.configure(32, 32, 16, 16, 100, 100, 100, 0, 0, 1'b1);
+    starve_job("group", 3000, 1, 1'b0);
+
+    // Idle, low for five pclk cycles
+    @(posedge pclk);
+    #1.3;
+    rst_n = 1'b0;
+    note("rst_n asserted while idle with STARVED set");
+    repeat (5) @(posedge pclk);
+    #0.7;
+    rst_n = 1'b1;
+    starved_expect = 0;
+    status_check(ST_SYNCED | ST_DONE, "STATUS in the first cycle after rst_n while idle");
+    idle_check(1000, 1'b0, "idle after rst_n");
+
+    // Mid-job, once STARVED shows
+    load_case("group");
+    program_settings();
+    start_job();
+    wait_starved("rst_n mid-job");
+    #0.37;
+    rst_n = 1'b0;
+    note("rst_n asserted mid-job with STARVED set");
+    repeat (50) @(posedge clk);
+    #0.29;
+    rst_n = 1'b1;
+    starved_expect = 0;
+    polls = 0;
+    do begin
+      reg_read(REG_STATUS, status);
+      polls++;
+    end while (status[0] && polls < 200);
+    if (status !== (ST_SYNCED | ST_ABORTED))
+      fail($sformatf("STATUS after the abort %s, expected ABORTED and SYNCED", status_text(status)));
+    note($sformatf("abort seen after %0d reads: %s", polls, status_text(status)));
+    clear_irq();
+
+    // A job after the reset runs and does not starve
+    starve_job("floor", 0, 0, 1'b1);
+  endtask
+
+  // The access waits out the synchronizer, and SYNCED may come first; either way STARVED reads 0
+  task automatic first_access_after_presetn(logic [31:0] synced_bits, string what);
+    logic [31:0] status;
+    reg_read(REG_STATUS, status);
+    if (status !== ST_BUSY && status !== (ST_SYNCED | synced_bits))
+      fail($sformatf("STATUS in the first cycle after presetn %s: %s", what, status_text(status)));
+    else
+      note($sformatf("STATUS in the first cycle after presetn %s: %s", what, status_text(status)));
+  endtask
+
+  // presetn alone, while idle and mid-job, with STARVED set
+  task automatic reset_apb_starved();
+    logic [31:0] status;
+    real mean_width;
+    bit seen;
+
+    mem.configure(32, 32, 16, 16, 100, 100, 100, 0, 0, 1'b1);
+    starve_job("group", 3000, 1, 1'b0);
+
+    // Idle
+    @(posedge pclk);
+    #4.1;
+    presetn = 1'b0;
+    repeat (3) @(posedge pclk);
+    #1.3;
+    presetn = 1'b1;
+    starved_expect = 0;
+    note("presetn pulsed while idle with STARVED set");
+    first_access_after_presetn(32'h0, "while idle");
+    wait_synced(64, status);
+    if (status !== ST_SYNCED)
+      fail($sformatf("STATUS once synced after presetn %s, expected SYNCED alone", status_text(status)));
+    idle_check(1000, 1'b0, "idle after presetn");
+
+    // Mid-job, once STARVED shows
+    load_case("group");
+    program_settings();
+    start_job();
+    wait_starved("presetn mid-job");
+    @(posedge pclk);
+    #2.3;
+    presetn = 1'b0;
+    note("presetn asserted mid-job with STARVED set");
+    repeat (4) @(posedge pclk);
+    #1.0;
+    presetn = 1'b1;
+    starved_expect = 0;
+    first_access_after_presetn(ST_BUSY, "mid-job");
+
+    // The lanes may still wait for the held reads after SYNCED, which sets STARVED again
+    starved_expect = -1;
+    wait_synced(64, status);
+    note($sformatf("SYNCED again mid-job: %s", status_text(status)));
+    reg_write(REG_CTRL, CTRL_IRQ_EN);
+    wait_irq(job_limit(3), seen);
+    if (seen)
+      finish_job(32'h0, "job across presetn", mean_width);
+    clear_irq();
+  endtask
+
+  // Split a list of test names at its commas
+  function automatic void split_tests(string list, ref string names[$]);
+    int first = 0;
+    for (int i = 0; i <= list.len(); i++)
+      if (i == list.len() || list[i] == ",") begin
+        names.push_back(list.substr(first, i - 1));
+        first = i + 1;
+      end
+  endfunction
+
   // Choose the run
+  // A list of tests runs them in turn after one power-up, each with the memory's default settings.
   initial begin
+    string names[$];
     if (!$value$plusargs("test=%s", test))
       test = "workload";
     seed = 1;
     void'($value$plusargs("seed=%d", seed));
     void'($value$plusargs("cases=%s", cases_root));
     void'($urandom(seed));
-    mem.configure(10, 40, 4, 24, 90, 90, 90, 10, 10, 1'b1);
-    $display("run %s, seed %0d, clk period %0.3f ns", test, seed, period_ns);
+    $display("run %s, revision %s, seed %0d, clk period %0.3f ns", test, revision_b ? "B" : "A", seed, period_ns);
 
+    mem.configure(10, 40, 4, 24, 90, 90, 90, 10, 10, 1'b1);
     power_up();
-    case (test)
-      "workload":  test_workload();
-      "tiles_1x1": run_case("tiles_1x1");
-      "tiles_1x2": run_case("tiles_1x2");
-      "tiles_3x3": run_case("tiles_3x3");
-      "width16":   test_width16();
-      "errors":    test_errors();
-      "wr_error":  run_case("wr_error");
-      "reset_clk": test_reset_clk();
-      "reset_apb": test_reset_apb();
-      "status":    test_status();
-      "stalls":    test_stalls();
-      "decerr":    test_decerr();
-      default:     fail($sformatf("unknown test %s", test));
-    endcase
+    split_tests(test, names);
+    foreach (names[i]) begin
+      mem.configure(10, 40, 4, 24, 90, 90, 90, 10, 10, 1'b1);
+      mem.error_response = 2'b10;
+      if (names.size() > 1)
+        note($sformatf("test %s", names[i]));
+      case (names[i])
+        "workload":  test_workload();
+        "tiles_1x1": run_case("tiles_1x1");
+        "tiles_1x2": run_case("tiles_1x2");
+        "tiles_3x3": run_case("tiles_3x3");
+        "width16":   test_width16();
+        "errors":    test_errors();
+        "wr_error":  run_case("wr_error");
+        "reset_clk": test_reset_clk();
+        "reset_apb": test_reset_apb();
+        "status":    test_status();
+        "stalls":    test_stalls();
+        "decerr":    test_decerr();
+        "floor":     if (revision_b) test_floor(); else fail("test floor needs a build for revision B");
+        "starve":    if (revision_b) test_starve(); else fail("test starve needs a build for revision B");
+        default:     fail($sformatf("unknown test %s", names[i]));
+      endcase
+    end
 
     errors += mem.errors + apb.errors;
     $display("run %s: %0d errors, %0d APB transfers, %0.1f us simulated", test, errors, apb.transfers,

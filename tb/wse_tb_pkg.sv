@@ -29,6 +29,7 @@ package wse_tb_pkg;
   localparam logic [31:0] ST_ABORTED = 32'h20;
   localparam logic [31:0] ST_REFUSED = 32'h40;
   localparam logic [31:0] ST_SYNCED  = 32'h80;
+  localparam logic [31:0] ST_STARVED = 32'h100;
   localparam logic [31:0] ST_ERRORS  = ST_RD_ERR | ST_FMT_ERR | ST_WR_ERR;
 
   localparam logic [31:0] ID_VALUE = 32'h5753_0001;
@@ -96,6 +97,7 @@ package wse_tb_pkg;
     if (status[5]) text = {text, " ABORTED"};
     if (status[6]) text = {text, " REFUSED"};
     if (status[7]) text = {text, " SYNCED"};
+    if (status[8]) text = {text, " STARVED"};
     return text;
   endfunction
 
