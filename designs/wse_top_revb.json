@@ -78,6 +78,7 @@
     ],
     "data": [
       "tests/cases/revb/coefs_2x2",
+      "tests/cases/revb/deep",
       "tests/cases/revb/errors",
       "tests/cases/revb/floor",
       "tests/cases/revb/group",
@@ -97,7 +98,7 @@
     "plusargs": [
       "+test=workload",
       "+test=tiles_1x1,floor",
-      "+test=tiles_1x2",
+      "+test=tiles_1x2,deep",
       "+test=tiles_3x3",
       "+test=width16",
       "+test=errors",

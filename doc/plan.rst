@@ -673,6 +673,13 @@ mutants drawn over all modules and 14 of the 20 drawn in control logic, and
 cover 90% of the lines and branches, in at most twelve runs that take under
 40 s together.
 
+Revision B is signed off with the same two testbenches, built for revision
+B and run on cases that hold revision B's expected outputs. The engine's
+testbench then also checks the exponent floor on every block that a job
+writes and STATUS.STARVED on every read of STATUS, and it fits a run for
+each change into the same twelve runs. The partition's testbench adds a
+case whose output blocks lie on both sides of the floor.
+
 Each testbench has one workload run, whose figures are recorded and whose
 switching activity gives the level's power. The engine's runs the
 ``workload`` case (4 x 2 tiles, 16 planes) at a read latency of 32 cycles.

@@ -43,7 +43,7 @@ Cases of the top
 ----------------
 
 Every case of revision A's top-level testbench is here with revision B's
-output, and two more. Three of them would be flushed whole at their own scales,
+output, and three more. Three of the former would be flushed whole at their own scales,
 which would leave nothing of what they are for (full-width blocks, the lanes'
 carries, and the write traffic of the runs with stalls and resets). They are
 written with the field scale raised, which moves their exponents and leaves
@@ -57,6 +57,8 @@ floor       one tile whose output blocks lie on both sides of the floor,
             with at least {floor_min} blocks each at exponents {below}, {floor}
             and {above}
 group       one group of four tiles, for the starve flag's jobs
+deep        two tiles of 130 planes in one group, so that the plane counts
+            of partitions 0 and 1 pass 128
 =========== ================================================================
 
 Output blocks by exponent, with the blocks that revision A would have stored
@@ -108,6 +110,20 @@ def case_group():
     return case
 
 
+def case_deep():
+    # Give partitions 0 and 1 a tile each for 130 planes, so that their plane counts pass 128.
+    case = gen_cases.Case("deep", 1601, 2, 1, 130, scale=140, vel_scale=128, budget=96,
+                          image_base=0x0500_0000)
+    rng = random.Random(1602)
+    current = gen_cases.pulse_field(rng, case.settings, pulses=6, amplitude=20000, sigma=6.0,
+                                    wavenumber=0.4, noise=40)
+    rng = random.Random(1602)
+    previous = gen_cases.pulse_field(rng, case.settings, pulses=6, amplitude=20000, sigma=6.0,
+                                     wavenumber=0.4, phase=0.3, noise=40)
+    case.fill(current, previous, gen_cases.velocity_field(case.settings, 0.1, 0.2))
+    return case
+
+
 def part_case_floor():
     # Put the scale 6 above the floor, so that most output exponents lie within 2 of it.
     return gen_part_cases.PartCase("floor", 1502, 1, 2, 1, 6, scale=134, vel_scale=128,
@@ -120,6 +136,7 @@ CASES.update(gen_extra_cases.CASES)
 CASES.update({
     "floor": case_floor,
     "group": case_group,
+    "deep": case_deep,
 })
 
 # Raise the scales of the cases that the floor would flush whole

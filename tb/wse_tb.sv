@@ -1329,6 +1329,7 @@ module wse_tb;
         "decerr":    test_decerr();
         "floor":     if (revision_b) test_floor(); else fail("test floor needs a build for revision B");
         "starve":    if (revision_b) test_starve(); else fail("test starve needs a build for revision B");
+        "deep":      if (revision_b) run_case("deep"); else fail("test deep needs a build for revision B");
         default:     fail($sformatf("unknown test %s", names[i]));
       endcase
     end
