@@ -43,12 +43,12 @@ Cases of the top
 ----------------
 
 Every case of revision A's top-level testbench is here with revision B's
-output, and three more. Three of the former would be flushed whole at their own scales,
-which would leave nothing of what they are for (full-width blocks, the lanes'
-carries, and the write traffic of the runs with stalls and resets). They are
-written with the field scale raised, which moves their exponents and leaves
-their mantissas and widths as they are: ``tiles_3x3`` and ``width16`` by 128
-and ``lane_carry`` by 16.
+output, and three more. Three of revision A's cases would be flushed whole at
+their own scales, which would leave nothing of what they are for (full-width
+blocks, the lanes' carries, and the write traffic of the runs with stalls and
+resets). They are written with the field scale raised, which moves their
+exponents and leaves their mantissas and widths as they are: ``tiles_3x3``
+and ``width16`` by 128 and ``lane_carry`` by 16.
 
 =========== ================================================================
 case        use
