@@ -53,3 +53,5 @@ date,check,level,stage,result,figure,record
 2026-12-22,xor,both revision B,6_final,PASS,0 differences on 16 layers below M1 at each level,2026-12-22-signoff-pass-4.rst
 2026-12-22,equivalence,wse_top revision B,6_final,FAIL,INCONCLUSIVE exit 2 on the earlier database; not run on this one,2026-12-22-revision-b-eco.rst
 2026-12-22,xor bad input,wse_part revision B,6_final,FAIL as required,43 differences on 12 layers with one spare moved,2026-12-22-revision-b-eco.rst
+2026-12-22,mutants,wse_part_revb,rtl,PASS,28 of 30 and 19 of 20 by the design testbench alone,2026-12-22-revision-b-mutants.rst
+2026-12-22,mutants,wse_top_revb,rtl,FAIL,25 of 30 and 19 of 20 by the design testbench alone,2026-12-22-revision-b-mutants.rst
