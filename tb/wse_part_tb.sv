@@ -110,6 +110,7 @@ module wse_part_tb;
   // Run state
   string        test;
   string        case_name;
+  // Take revision B's cases in a build for revision B
 `ifdef REVISION_B
   string        cases_root = "tests/cases/revb/part";
 `else

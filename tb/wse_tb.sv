@@ -250,7 +250,7 @@ module wse_tb;
       fail($sformatf("%s: 0x%03h reads 0x%08h, expected 0x%08h", what, addr, data, expected));
   endtask
 
-  // Compare STATUS; in revision B, STARVED is left to the tracking above
+  // Compare STATUS, leaving STARVED in revision B to the tracking above
   task automatic status_check(logic [31:0] expected, string what);
     logic [31:0] data;
     logic [31:0] mask;
