@@ -115,10 +115,14 @@ top's M7 straps, which you join from M8:
 ======== ===================== ============== ========== ===================
 macro    pin                   layer          width      straps
 ======== ===================== ============== ========== ===================
-wse_top  VDD, VSS              M7, vertical   0.544 um   39 each, 10.8 um
-                                                         pitch, VDD from
-                                                         2.512 um, VSS from
-                                                         1.808 um
+wse_top  VDD, VSS              M7, vertical   0.544 um   71 each, 5.4 um
+                                                         pitch over the
+                                                         partitions and
+                                                         10.8 um over the
+                                                         column (175.3 to
+                                                         250.9 um on VDD),
+                                                         VDD from 2.512 um,
+                                                         VSS from 1.808 um
 wse_part VDD, VSS              M6, horizontal 0.288 um   44 each, 5.4 um
                                                          pitch, VDD from
                                                          1.833 um, VSS from
@@ -136,14 +140,16 @@ measured:
 ======== ========== =========== ========== ===========================
 rail     partition  top         together   left for your grid
 ======== ========== =========== ========== ===========================
-VDD      0.43%      1.17%       1.60%      0.40%
-VSS      0.55%      0.98%       1.53%      0.47%
+VDD      0.46%      0.83%       1.29%      0.71%
+VSS      0.58%      0.81%       1.39%      0.61%
 ======== ========== =========== ========== ===========================
 
-The top's run fed ideal supplies at every one of its 39 M7 straps on each
-net, so the figures count from the M7 straps down. Your grid must therefore hold the
-drop from your supply to the top's M7 straps within the last column, with
-the engine drawing 399.4 mW (sign-off ``power`` of the top).
+The partition's run fed ideal supplies over its M6 pins, and the top's run
+fed them over every one of its 71 M7 straps on each net, with each partition
+drawing the 93.0 mW of its own run. So the figures count from the top's M7
+straps down, and your grid must hold the drop from your supply to those
+straps within the last column, with the engine drawing the power that the
+top's sign-off ``power`` gives (record of the fifth sign-off pass).
 
 Clocks
 ------

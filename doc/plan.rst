@@ -517,16 +517,27 @@ everything.
 Power grid and IR drop
 ~~~~~~~~~~~~~~~~~~~~~~
 
-The partition has M1 rails and M5 and M6 straps, also over its banks, and
-the top M7 straps over everything, joined to the partitions' M6 straps.
+The partition has M1 rails and M5 and M6 straps, also over its banks. Its
+supply pins are its 44 M6 straps of each net, at a pitch of 5.4 um. The top
+has M7 straps of 0.544 um at a pitch of 10.8 um over the whole die, and a
+second set midway between them over the partitions' columns, so that M7
+straps of each net stand 5.4 um apart there. They join the partitions' M6
+straps wherever they cross. The column keeps the 10.8 um pitch, since its
+signals need the M7 tracks.
+
 Because the drops of the two levels add, the 2% limit per rail is split
 into 0.8% in the partition and 1.2% at the top. The partition's own run is
-fed at the points where the top's M7 straps meet its M6 straps. The top's
-run must load each partition's supply pins with that partition's measured
-full-load power, its banks included (84.7 mW in the partition's sign-off
-run), besides the top's own cells and SRAMs, so that the current in the
-top's straps is the engine's. The partition's 0.55% and the top's figure
-are then added per rail and held to 2%.
+fed over its M6 supply pins, so its figure counts from those pins down to
+the cells. The top's run loads each partition's supply pins with that
+partition's measured full-load power (93.0 mW in the partition's sign-off
+run, with its port testbench at full rate), besides the top's own cells and
+SRAMs, so its figure counts from the top's M7 straps down to the partitions'
+pins. The analysis draws each partition's current from its M6 pins at the
+partition's middle, so the M6 run from there to the next M7 strap of the
+net sets the top's worst drop. At a 10.8 um pitch that run gave 9.06 mV
+(1.29%) on VDD. With the second set the top's sign-off run gives 5.80 mV
+(0.83%) on VDD and 5.66 mV (0.81%) on VSS, both at a partition's middle.
+The two levels' figures are added per rail and held to 2%.
 
 Clock trees
 ~~~~~~~~~~~

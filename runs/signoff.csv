@@ -16,6 +16,23 @@ wse_part,setup_slack_ns,0.023651
 wse_part,synth_cells,79168
 wse_part,timed_endpoints,77816
 wse_part,wire_length_um,665807
+wse_part_revb,bench_cycles,10236
+wse_part_revb,bench_load_end_ns,10248
+wse_part_revb,bench_load_start_ns,1320
+wse_part_revb,bench_points_per_kcycle,2000
+wse_part_revb,bench_starve_cycles,977
+wse_part_revb,cell_area_um2,14291.8
+wse_part_revb,core_area_um2,39854.4
+wse_part_revb,die_area_um2,40733.8
+wse_part_revb,excepted_endpoints,0
+wse_part_revb,exceptions,4
+wse_part_revb,hold_slack_ns,0.006291
+wse_part_revb,period_ns,1
+wse_part_revb,power_mw,92.9785
+wse_part_revb,setup_slack_ns,0.023857
+wse_part_revb,synth_cells,78506
+wse_part_revb,timed_endpoints,77816
+wse_part_revb,wire_length_um,665844
 wse_top,bench_cycles,10992
 wse_top,bench_idle_end_ns,13948
 wse_top,bench_idle_start_ns,11948
@@ -32,16 +49,16 @@ wse_top,bench_read_beats_velocity,2048
 wse_top,bench_starve_cycles,1431
 wse_top,bench_stored_width_bits,5.983
 wse_top,bench_write_beats,2056
-wse_top,cell_area_um2,16619.2
+wse_top,cell_area_um2,16677
 wse_top,core_area_um2,204532
 wse_top,die_area_um2,206496
 wse_top,excepted_endpoints,1188
 wse_top,exceptions,20
-wse_top,hold_slack_ns,0.002047
+wse_top,hold_slack_ns,0.002628
 wse_top,max_delays_ns,11
 wse_top,period_ns,1
-wse_top,power_mw,431.29
-wse_top,setup_slack_ns,0.031124
+wse_top,power_mw,431.355
+wse_top,setup_slack_ns,0.031675
 wse_top,synth_cells,69175
 wse_top,timed_endpoints,115081
-wse_top,wire_length_um,1.28163e+06
+wse_top,wire_length_um,1.29166e+06
