@@ -78,8 +78,16 @@ reason = "each pin clears only the first stage of its own two-stage synchronizer
 # Start and status handshakes
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_ctrl.start_request", "u_ctrl.start_acknowledge", "u_ctrl.u_status.request", "u_ctrl.u_status.acknowledge", "u_ctrl.u_status.synced", "u_ctrl.u_status.starved"]
-reason = "single-bit request, acknowledge and synced flags of the start and status handshakes, and the starve flag, each through a two-flop synchronizer"
+from = ["u_ctrl.start_request", "u_ctrl.start_acknowledge", "u_ctrl.u_status.request", "u_ctrl.u_status.acknowledge", "u_ctrl.u_status.synced"]
+reason = "single-bit request, acknowledge and synced flags of the start and status handshakes, each through a two-flop synchronizer"
+
+# Starve flag
+# The spare-cell change holds the flag in a spare flop, so the netlist knows it by the spare's name alone;
+# the change's spare report names the flop that it took.
+[[crossing]]
+scheme = "synchroniser"
+from = ["spare_25_0_flop_clk"]
+reason = "the sticky starve flag, held in this spare clk flop, reaches pclk only through a two-flop synchronizer of spare pclk flops"
 
 [[crossing]]
 scheme = "synchroniser"
