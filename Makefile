@@ -206,11 +206,12 @@ check-floorplan-fails: $(BUILD)/wse_part/1_synth.v
 # compare its figures with runs/signoff.csv. The sign-off writes that record only in a run of its own: after
 # a change that moves the figures, run make signoff SIGNOFF_FLAGS=--record and commit the file. The cores
 # are pinned: the partition's first run takes SIGNOFF_CORES beside the layouts' THREADS, and each later run
-# takes SIGNOFF_ALONE_CORES alone.
+# takes SIGNOFF_ALONE_CORES alone. The top's run at 14 cores ran out of the machine's 47 GB, since its
+# simulations and decks run side by side.
 SIGNOFF_LEVELS = wse_part wse_top wse_part_revb wse_top_revb
 SIGNOFF_FLAGS ?= --release
 SIGNOFF_CORES = 10
-SIGNOFF_ALONE_CORES = 14
+SIGNOFF_ALONE_CORES = 8
 OWN_CHECK_STAGES = RESET_STAGE=6_final SCAN_STAGE=6_final SPARE_STAGE=6_final POWER_STAGE=6_final
 
 signoff-level-%: FORCE
