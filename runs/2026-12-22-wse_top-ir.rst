@@ -76,5 +76,26 @@ hold buffers              3,209        3,278
 Results
 -------
 
-See the record of the fifth sign-off pass for the top's whole run on this
-layout.
+The top's whole run on this layout (record of the fifth sign-off pass)::
+
+    drop/VDD pass 0.82929 % (at most 1.2), 5.8 mV at u_part0 (86.508, 119.229)
+    drop/VSS pass 0.80886 % (at most 1.2), 5.66 mV at u_part1 (334.638, 118.845)
+
+The figures before come from the fourth pass, and the drops before from the
+``--only ir`` run above.
+
+================= ============== ==============
+sign-off figure   before         after
+================= ============== ==============
+IR drop, VDD      1.29%          0.83%
+IR drop, VSS      1.09%          0.81%
+setup slack, SS   +31.1 ps       +31.7 ps
+hold slack, FF    +2.0 ps        +2.6 ps
+power, workload   431.3 mW       431.4 mW
+wire length       1,281,630 um   1,291,660 um
+================= ============== ==============
+
+The drop still peaks at a partition's middle, now 2.7 um or less of M6
+from an M7 strap. The levels' drops add to 1.29% on VDD and 1.39% on VSS.
+The extra straps cost 0.8% of wire length at the top, and global routing
+ended with no overflow.

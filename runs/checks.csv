@@ -55,3 +55,13 @@ date,check,level,stage,result,figure,record
 2026-12-22,xor bad input,wse_part revision B,6_final,FAIL as required,43 differences on 12 layers with one spare moved,2026-12-22-revision-b-eco.rst
 2026-12-22,mutants,wse_part_revb,rtl,PASS,28 of 30 and 19 of 20 by the design testbench alone,2026-12-22-revision-b-mutants.rst
 2026-12-22,mutants,wse_top_revb,rtl,FAIL,25 of 30 and 19 of 20 by the design testbench alone,2026-12-22-revision-b-mutants.rst
+2026-12-22,reset,wse_top,6_final,PASS,every control output known after both resets,2026-12-22-signoff-pass-5.rst
+2026-12-22,scan,wse_part and wse_top,6_final,PASS,4 and 8 chains shift out after exactly their lengths,2026-12-22-signoff-pass-5.rst
+2026-12-22,vt,wse_part and wse_top,6_final,PASS,0.0% SLVT at both levels,2026-12-22-signoff-pass-5.rst
+2026-12-22,power,engine,6_final,PASS,idle 5.0 to 5.2% per partition; 6.3% top; 5.3% engine,2026-12-22-signoff-pass-5.rst
+2026-12-22,spares,wse_part and wse_top,6_final,PASS,2.52% and 2.41% of cell area; every cell within 25 um of a set,2026-12-22-signoff-pass-5.rst
+2026-12-22,ir,both levels,6_final,PASS,1.41% per rail as an upper bound (0.58% + 0.83%),2026-12-22-signoff-pass-5.rst
+2026-12-22,floorplan,wse_part and wse_top,3_place,PASS,outlines; channels 10.79 um; pins; 4 and 8 chains,2026-12-22-signoff-pass-5.rst
+2026-12-22,flat,wse_top with wse_part,6_final,PASS,setup ss +3.5 ps; hold ff +5.3 ps; 0 nets without parasitics,2026-12-22-signoff-pass-5.rst
+2026-12-22,xor,wse_part revision B,6_final,PASS,0 differences on 16 layers below M1,2026-12-22-signoff-pass-5.rst
+2026-12-22,xor,wse_top revision B,6_final,PASS,0 differences on 16 layers below M1,2026-12-22-signoff-pass-5.rst

@@ -57,3 +57,8 @@ date,level,stage,setup_wns_ps,setup_tns_ps,hold_wns_ps,overflow,drc,cell_area_um
 2026-12-22,wse_top_revb,6_final,39.4,,8.0,0,0,,2026-12-22-revision-b-eco.rst
 2026-12-22,wse_part_revb,6_final,24.4,,3.6,0,0,,2026-12-22-signoff-pass-4.rst
 2026-12-22,wse_top_revb,6_final,-13.5,,-0.9,0,0,,2026-12-22-signoff-pass-4.rst
+2026-12-22,wse_part,6_final,21.3,0.0,6.9,0,0,14291.8,2026-12-22-signoff-pass-5.rst
+2026-12-22,wse_top,6_final,8.5,0.0,-5.2,0,0,16671.4,2026-12-22-wse_top-ir.rst
+2026-12-22,wse_top,6_final,3.5,0.0,5.3,0,0,16677.0,2026-12-22-wse_top-ir.rst
+2026-12-22,wse_part_revb,6_final,24.4,,3.6,0,0,,2026-12-22-signoff-pass-5.rst
+2026-12-22,wse_top_revb,6_final,3.0,,5.1,0,0,,2026-12-22-signoff-pass-5.rst

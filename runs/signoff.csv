@@ -62,3 +62,33 @@ wse_top,setup_slack_ns,0.031675
 wse_top,synth_cells,69175
 wse_top,timed_endpoints,115081
 wse_top,wire_length_um,1.29166e+06
+wse_top_revb,bench_cycles,10990
+wse_top_revb,bench_idle_end_ns,13968
+wse_top_revb,bench_idle_start_ns,11968
+wse_top_revb,bench_job_points_per_kcycle,6708
+wse_top_revb,bench_load_end_ns,11582
+wse_top_revb,bench_load_start_ns,6887
+wse_top_revb,bench_points_per_kcycle,7850
+wse_top_revb,bench_read_beats,6478
+wse_top_revb,bench_read_beats_current,2115
+wse_top_revb,bench_read_beats_needed,6478
+wse_top_revb,bench_read_beats_previous,2049
+wse_top_revb,bench_read_beats_side,266
+wse_top_revb,bench_read_beats_velocity,2048
+wse_top_revb,bench_starve_cycles,1431
+wse_top_revb,bench_starved,1
+wse_top_revb,bench_stored_width_bits,5.982
+wse_top_revb,bench_write_beats,2054
+wse_top_revb,cell_area_um2,16677
+wse_top_revb,core_area_um2,204532
+wse_top_revb,die_area_um2,206496
+wse_top_revb,excepted_endpoints,1192
+wse_top_revb,exceptions,20
+wse_top_revb,hold_slack_ns,0.002618
+wse_top_revb,max_delays_ns,11
+wse_top_revb,period_ns,1
+wse_top_revb,power_mw,431.367
+wse_top_revb,setup_slack_ns,0.028291
+wse_top_revb,synth_cells,68829
+wse_top_revb,timed_endpoints,115089
+wse_top_revb,wire_length_um,1.29334e+06
