@@ -8,7 +8,7 @@ SPARE_STAGE ?= 3_place
 POWER_STAGE ?= 6_final
 CHECK_LAYOUT = openroad -exit -no_splash -no_init -threads 1
 
-.PHONY: check-reset check-scan check-vt check-power check-spares check-ir own-checks \
+.PHONY: check-reset check-scan check-vt check-power check-power-revb check-spares check-ir own-checks \
         check-reset-fails check-scan-fails check-vt-fails check-power-fails check-spares-fails check-ir-fails \
         own-checks-fails
 
@@ -54,6 +54,10 @@ check-vt-fails:
 # Idle power against full load
 check-power:
 	python3 checks/power.py --stage $(POWER_STAGE) --out $(CHECKS_OUT)/power
+
+# Revision B's final layouts, from make revb-all
+check-power-revb:
+	python3 checks/power.py --revision b --stage 6_final --out $(CHECKS_OUT)/power_revb
 
 check-power-fails:
 	@mkdir -p $(CHECKS_OUT)/power_fails
@@ -113,7 +117,7 @@ check-flat-fails:
 # Every check runs even after a failure, and the target fails if any did. The floorplan check is taken on the
 # layouts as they stand, so that a changed source does not start the flow again from here.
 OWN_CHECKS = check-reset "check-scan LEVEL=wse_part" "check-scan LEVEL=wse_top" "check-vt LEVEL=wse_part" \
-             "check-vt LEVEL=wse_top" check-power "check-spares LEVEL=wse_part" "check-spares LEVEL=wse_top" \
+             "check-vt LEVEL=wse_top" check-power check-power-revb "check-spares LEVEL=wse_part" "check-spares LEVEL=wse_top" \
              "check-floorplan LEVEL=wse_part -o $(BUILD)/wse_part/3_place.odb" \
              "check-floorplan LEVEL=wse_top -o $(BUILD)/wse_top/3_place.odb" check-ir check-flat \
              "xor-revb LEVEL=wse_part" "xor-revb LEVEL=wse_top"

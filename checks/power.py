@@ -34,12 +34,20 @@ LEFS = ["asap7_tech_1x_201209.lef", "asap7sc7p5t_28_R_1x_220121a.lef", "asap7sc7
         "fakeram_256x128.lef", "fakeram7_256x256.lef", "fakeram7_64x256.lef"]
 
 
-def take_netlists(out, stage):
+# Revision B's layouts stand beside revision A's, with the revision in their folders' names
+REVISION_FOLDERS = {"a": "", "b": "_revb"}
+
+
+def level_folder(level, revision):
+    return f"build/{level}{REVISION_FOLDERS[revision]}"
+
+
+def take_netlists(out, stage, revision):
     """Copy both levels' netlists and parasitics, so that every run and session sees the same ones while the flow
     goes on"""
     copies = {}
     for level in ("wse_top", "wse_part"):
-        source = f"build/{level}/{stage}.v"
+        source = f"{level_folder(level, revision)}/{stage}.v"
         if not os.path.exists(source):
             raise RuntimeError(f"{source} is missing")
         copies[level] = os.path.join(out, f"{level}.v")
@@ -51,7 +59,7 @@ def take_netlists(out, stage):
         print(f"  {source} taken")
 
         # Take the parasitics written with the netlist, and no older ones
-        parasitics = f"build/{level}/{stage}.spef"
+        parasitics = f"{level_folder(level, revision)}/{stage}.spef"
         copy = os.path.join(out, f"{level}.spef")
         if os.path.exists(copy):
             os.remove(copy)
@@ -61,9 +69,13 @@ def take_netlists(out, stage):
     return copies
 
 
-def simulate(out, netlists, name, start_ns, end_ns):
-    """Run the testbench's workload on the netlists, dumping between two times, and return its log's lines"""
-    bench = json.load(open("designs/wse_top.json"))["bench"]["files"]
+def simulate(out, netlists, name, start_ns, end_ns, revision):
+    """Run the testbench's workload on the netlists, dumping between two times, and return its log's lines.
+    Revision B's bench is the same testbench built with its define, which takes revision B's cases."""
+    design_name = "wse_top" if revision == "a" else f"wse_top_rev{revision}"
+    bench_config = json.load(open(f"designs/{design_name}.json"))["bench"]
+    bench = bench_config["files"]
+    defines = [f"+define+{define}" for define in bench_config.get("defines", [])]
     design = [netlists["wse_top"], netlists["wse_part"]]
 
     # Leave the wrapper out of a run without a dump, which then runs many times faster
@@ -80,7 +92,7 @@ def simulate(out, netlists, name, start_ns, end_ns):
     # Share four threads between the two runs with a dump
     log = os.path.join(out, f"{name}.log")
     environment = dict(os.environ, SIM_THREADS="4" if start_ns is None else "2")
-    subprocess.run([HOOK, files, log, top, "+test=workload", "+period_ns=1.0"] + plusargs,
+    subprocess.run([HOOK, files, log, top] + defines + ["+test=workload", "+period_ns=1.0"] + plusargs,
                    capture_output=True, text=True, timeout=5400, env=environment)
     with open(log, errors="replace") as handle:
         return handle.read().splitlines()
@@ -225,11 +237,12 @@ def judge(out):
     return failed, all(measured.values())
 
 
-def take_views(out):
+def take_views(out, revision):
     """Copy the partition's timing view and abstract, which stand in for it in the top's own analysis"""
     copies = {}
-    for kind, source in (("wse_part.lib", "build/wse_part/views/wse_part_tt.lib"),
-                         ("wse_part.lef", "build/wse_part/views/wse_part.lef")):
+    views = f"{level_folder('wse_part', revision)}/views"
+    for kind, source in (("wse_part.lib", f"{views}/wse_part_tt.lib"),
+                         ("wse_part.lef", f"{views}/wse_part.lef")):
         if not os.path.exists(source):
             raise RuntimeError(f"{source} is missing")
         copies[kind] = os.path.join(out, kind)
@@ -250,6 +263,8 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--stage", default="6_final")
     parser.add_argument("--out", default="build/checks/power")
+    parser.add_argument("--revision", choices=sorted(REVISION_FOLDERS), default="a",
+                        help="the revision whose final layouts are taken")
     parser.add_argument("--reports", help="judge the reports in this folder and run nothing")
     parser.add_argument("--from-dumps", action="store_true",
                         help="take the netlists, logs and dumps of an earlier run in the output folder")
@@ -280,10 +295,11 @@ def main():
                       f" {'passed' if bench_passed else 'failed'} on the netlists")
             else:
                 # Find the windows in a run without a dump
-                print(f"power check: simulating the workload on the {arguments.stage} netlists", flush=True)
-                take_netlists(out, arguments.stage)
-                take_views(out)
-                lines = simulate(out, netlists, "whole", None, None)
+                print(f"power check: simulating the workload on revision {arguments.revision.upper()}'s"
+                      f" {arguments.stage} netlists", flush=True)
+                take_netlists(out, arguments.stage, arguments.revision)
+                take_views(out, arguments.revision)
+                lines = simulate(out, netlists, "whole", None, None, arguments.revision)
                 figures = read_figures(lines)
                 bench_passed = "BENCH PASS" in lines
                 print(f"  the workload {'passed' if bench_passed else 'failed'} on the netlists:"
@@ -305,7 +321,7 @@ def main():
                 print("power check: simulating again with a dump of each window", flush=True)
                 with concurrent.futures.ThreadPoolExecutor(max_workers=2) as pool:
                     runs = dict(zip(WINDOWS, pool.map(
-                        lambda window: simulate(out, netlists, window, *windows[window]), WINDOWS)))
+                        lambda window: simulate(out, netlists, window, *windows[window], arguments.revision), WINDOWS)))
                 for window in WINDOWS:
                     dump = os.path.join(out, f"{window}.vcd")
                     ended = any("power window closes" in line for line in runs[window]) \
