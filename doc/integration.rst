@@ -8,9 +8,10 @@ protocols are in *Exuma-WSE interface*, and the data format in *Exuma-WSE
 specification*.
 
 Figures here come from two runs. Those of the views, the read-back and the
-timing comparison are from the hand-off run of revision A
+timing comparison are from the hand-off run of both revisions
 (``runs/2026-12-22-handoff.rst``), and the IR and power figures are from the
-third sign-off pass (``runs/2026-12-21-signoff-pass-3.rst``).
+fifth sign-off pass (``runs/2026-12-22-signoff-pass-5.rst``). Where the two
+revisions differ, the figure is revision A's.
 
 Views
 -----
@@ -51,8 +52,8 @@ reads the SPEF and the SDC, and fails on any name in the SDC or SPEF that
 matches nothing, on any port where the netlist, the abstract and the timing
 view disagree, and on any driven net without parasitics. Each GDS is read
 in a session of its own and held to the abstract's outline, and each level's
-timing views must be faster from SS to TT to FF. All 14 sessions of revision
-A passed.
+timing views must be faster from SS to TT to FF. All 14 sessions passed in
+each revision.
 
 Outline and pins
 ----------------
@@ -160,15 +161,20 @@ the macro. The timing views carry the trees as clock-tree paths from the
 pin, and every arc of a view is referred to the clock pin, so you time the
 macro with the clock at its pin and add nothing for its insertion delay.
 
-The clock-tree paths of the timing views, at a 40 ps transition at the pin:
+The clock-tree paths of the timing views, read from their
+``min_clock_tree_path`` and ``max_clock_tree_path`` tables for a rising
+clock with a 40 ps transition at the pin (a falling clock arrives 5 to
+24 ps later), in ps:
 
 ========== ======= ================ ================ ================
 view       clock   SS min to max    TT min to max    FF min to max
 ========== ======= ================ ================ ================
-wse_top    clk     429.6 to 551.0   321.6 to 415.3   260.7 to 338.6
-wse_top    pclk    189.3 to 200.8   147.7 to 157.0   123.6 to 131.6
-wse_part   clk     256.2 to 332.4   195.5 to 249.2   160.5 to 202.1
+wse_top    clk     446.5 to 548.5   339.8 to 416.0   279.7 to 340.4
+wse_top    pclk    186.1 to 197.1   145.4 to 154.3   121.6 to 129.5
+wse_part   clk     259.0 to 334.1   197.9 to 250.6   162.6 to 203.4
 ========== ======= ================ ================ ================
+
+Revision B's views give the same figures to 0.1 ps.
 
 The port budgets below count from the mean clock arrival at the top's
 registers, so balance your clock into the pins against these arrivals. The
@@ -181,11 +187,11 @@ the top's read-back through the views give:
 ============================================= ================ ================
 arrival after the clock pin (ps)              SS               FF
 ============================================= ================ ================
-``clk``, mean at the top's registers          532.5            312.2
-``clk``, mean at each partition's registers   531.0 to 540.4   319.5 to 328.4
-gap between the levels' means (budget 40)     7.9              16.2
-``clk`` at the partitions' clock pins         181.1 to 216.9   110.9 to 135.1
-``pclk``, mean at its registers               225.4            141.4
+``clk``, mean at the top's registers          553.8            333.8
+``clk``, mean at each partition's registers   539.5 to 548.8   326.1 to 335.1
+gap between the levels' means (budget 40)     14.3             7.7
+``clk`` at the partitions' clock pins         186.4 to 222.6   115.1 to 139.8
+``pclk``, mean at its registers               219.7            139.0
 ============================================= ================ ================
 
 Port budgets
@@ -250,27 +256,29 @@ What the timing views leave out
 
 The views were compared with a flat timing of the same final layouts, with
 the partitions' netlists and parasitics in place. On the paths into and out
-of the partitions, the views are within 3.2 ps of the flat timing, and at
-most 0.2 ps more optimistic. The figures are worst slack in ps:
+of the partitions, the views are within 5.1 ps of the flat timing, and at
+most 5.1 ps more optimistic (setup at FF into the partitions). The figures
+are worst slack in ps, revision A's (revision B's are within 1.3 ps of
+them, record of the hand-off):
 
 =========== ====== ===================== ========== ========== ==========
 check       corner paths                 flat       views      difference
 =========== ====== ===================== ========== ========== ==========
-setup       SS     top to partition      147.7      144.6      -3.1
-setup       SS     partition to top      204.9      201.7      -3.2
-hold        SS     top to partition      164.3      163.6      -0.7
-hold        SS     partition to top      41.5       41.6       +0.1
-setup       FF     top to partition      543.0      543.2      +0.2
-setup       FF     partition to top      561.6      560.1      -1.5
-hold        FF     top to partition      57.6       57.3       -0.3
-hold        FF     partition to top      29.4       29.1       -0.3
+setup       SS     top to partition      101.9      99.4       -2.5
+setup       SS     partition to top      161.9      159.1      -2.8
+hold        SS     top to partition      135.1      134.5      -0.6
+hold        SS     partition to top      22.1       22.2       +0.1
+setup       FF     top to partition      516.3      521.4      +5.1
+setup       FF     partition to top      530.4      528.8      -1.6
+hold        FF     top to partition      52.7       52.8       +0.1
+hold        FF     partition to top      5.6        5.3        -0.3
 =========== ====== ===================== ========== ========== ==========
 
 The views do not contain the paths inside the partitions. The engine's
-worst setup path at SS lies inside ``u_part1`` with 43.4 ps of slack,
-while the top timed through the views reports 89.5 ps, the slack of its own
-worst path. Take the partitions' internal slack from the flat timing or the
-partition's own sign-off.
+worst setup path at SS inside a partition has 41.3 ps of slack in the flat
+timing (``u_part0``), while the top's own worst path, into the return
+buffer's SRAM ``u_rtn_ram1``, has 3.5 ps in both. Take the partitions'
+internal slack from the flat timing or the partition's own sign-off.
 
 Choosing a revision
 -------------------
@@ -291,5 +299,5 @@ records of near-zero fields and the STARVED flag, and set the field's scale
 describes. ``make handoff REVISION=b`` writes revision B's views from the
 final database, SPEF and GDS in ``build/wse_part_revb`` and
 ``build/wse_top_revb`` (``PART_FINAL`` and ``TOP_FINAL`` name other
-folders), and ``make handoff-check REVISION=b`` reads them back. Only
-revision A's views have been written and read back so far.
+folders), and ``make handoff-check REVISION=b`` reads them back. Both
+revisions' views have been written and read back (record of the hand-off).
