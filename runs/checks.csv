@@ -65,3 +65,19 @@ date,check,level,stage,result,figure,record
 2026-12-22,flat,wse_top with wse_part,6_final,PASS,setup ss +3.5 ps; hold ff +5.3 ps; 0 nets without parasitics,2026-12-22-signoff-pass-5.rst
 2026-12-22,xor,wse_part revision B,6_final,PASS,0 differences on 16 layers below M1,2026-12-22-signoff-pass-5.rst
 2026-12-22,xor,wse_top revision B,6_final,PASS,0 differences on 16 layers below M1,2026-12-22-signoff-pass-5.rst
+2026-12-22,reset,wse_top,6_final,PASS,every control output known after both resets,2026-12-22-signoff-release.rst
+2026-12-22,scan,wse_part and wse_top,6_final,PASS,4 and 8 chains shift out after exactly their lengths,2026-12-22-signoff-release.rst
+2026-12-22,vt,wse_part and wse_top,6_final,PASS,0.0% SLVT at both levels,2026-12-22-signoff-release.rst
+2026-12-22,power,engine,6_final,PASS,idle 5.0 to 5.2% per partition; 6.3% top; 5.3% engine,2026-12-22-signoff-release.rst
+2026-12-22,spares,wse_part and wse_top,6_final,PASS,260 and 332 spare flops; all scan flops ahead of every clock gate,2026-12-22-signoff-release.rst
+2026-12-22,ir,both levels,6_final,PASS,1.41% per rail as an upper bound (0.58% + 0.83%),2026-12-22-signoff-release.rst
+2026-12-22,floorplan,wse_part and wse_top,3_place,PASS,outlines; channels 10.79 um; pins; 4 and 8 chains; spares 2.52% and 2.41%,2026-12-22-signoff-release.rst
+2026-12-22,xor,wse_part revision B,6_final,PASS,0 differences on 16 layers below M1,2026-12-22-signoff-release.rst
+2026-12-22,xor,wse_top revision B,6_final,PASS,0 differences on 16 layers below M1,2026-12-22-signoff-release.rst
+2026-12-22,handoff read-back,both revision A,6_final,PASS,14 sessions; 986 and 777 ports agree; 0 unannotated nets,2026-12-22-handoff.rst
+2026-12-22,handoff read-back,both revision B,6_final,PASS,14 sessions; 986 and 777 ports agree; 0 unannotated nets,2026-12-22-handoff.rst
+2026-12-22,handoff read-back bad views,wse_part revisions A and B,6_final,FAIL as required,renamed out_credit and SS view as FF caught,2026-12-22-handoff.rst
+2026-12-22,views against flat,engine revision A,6_final,recorded,partition-pin paths within 5.1 ps of flat; views more optimistic in 4 of 12,2026-12-22-handoff.rst
+2026-12-22,views against flat,engine revision B,6_final,recorded,partition-pin paths within 4.4 ps of flat; views more optimistic in 4 of 12,2026-12-22-handoff.rst
+2026-12-22,flat,wse_top with wse_part revision A,6_final,PASS,setup ss +3.5 ps; hold ff +5.3 ps (make handoff-flat),2026-12-22-handoff.rst
+2026-12-22,flat,wse_top with wse_part revision B,6_final,PASS,setup ss +3.5 ps; hold ff +5.3 ps (make handoff-flat),2026-12-22-handoff.rst

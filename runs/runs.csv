@@ -62,3 +62,7 @@ date,level,stage,setup_wns_ps,setup_tns_ps,hold_wns_ps,overflow,drc,cell_area_um
 2026-12-22,wse_top,6_final,3.5,0.0,5.3,0,0,16677.0,2026-12-22-wse_top-ir.rst
 2026-12-22,wse_part_revb,6_final,24.4,,3.6,0,0,,2026-12-22-signoff-pass-5.rst
 2026-12-22,wse_top_revb,6_final,3.0,,5.1,0,0,,2026-12-22-signoff-pass-5.rst
+2026-12-22,wse_part,6_final,21.3,0.0,6.9,0,0,14291.8,2026-12-22-signoff-release.rst
+2026-12-22,wse_top,6_final,3.5,0.0,5.3,0,0,16677.0,2026-12-22-signoff-release.rst
+2026-12-22,wse_part_revb,6_final,24.4,,3.6,0,0,,2026-12-22-signoff-release.rst
+2026-12-22,wse_top_revb,6_final,3.0,,5.1,0,0,,2026-12-22-signoff-release.rst
