@@ -20,9 +20,9 @@ Runs
 #. The partition's whole run at ``-j 10``, beside the layouts and, later,
    the hand-off of both revisions (record of the hand-off of 2026-12-22).
 #. The top's whole run at ``-j 8``, beside the hand-off's flat timing.
-#. ``make signoff`` then goes on one configuration at a time. To land
-   within the session, its loop was stopped by hand while the top's run went
-   on, and the remaining steps were started by hand with the same targets
+#. ``make signoff`` then goes on one configuration at a time. To finish
+   in the time available, its loop was stopped by hand while the top's run
+   went on, and the remaining steps were started by hand with the same targets
    and flags: ``make signoff-level-wse_part_revb SIGNOFF_CORES=4`` beside the
    top's run, ``make own-checks`` with the final stages beside both, and
    ``make signoff-level-wse_top_revb SIGNOFF_CORES=8`` once the top's run
@@ -102,8 +102,8 @@ change in placement, base layers, clock tree, pins or outline.
 
 Revision B's top, whole run at the release bars at ``-j 8``, started once
 the top's revision A run had ended, beside the own checks. When this record
-was written, 84 minutes after the start, every check that had ended had
-passed::
+was written, about two hours after its start, 26 checks had passed and one
+had failed::
 
     PASS  lock         1 of 1 items passed, 0 s
     PASS  crossings    9 of 9 items passed, 529 s
@@ -116,15 +116,19 @@ passed::
     PASS  power        4 of 4 items passed, 4629 s
     PASS  gatesim      24 of 24 items passed, 4718 s
     PASS  ir           2 of 2 items passed, 4958 s
+    PASS  rtl          7 of 7 items passed, 5918 s
+    FAIL  mutants      1 of 2 items passed, 6388 s
+            fail all: 83.333 % (at least 85), 25 of 30 caught (1 others proved equivalent)
 
 with size, placement, structure, design, grid, parasitics, electrical,
-corners, exceptions, constrained, clocks, sdc, macros and routing as well
-(27 checks). The crossings check, which failed in the fifth pass's run on
-the entry that named the starve flag by its RTL name, passes in a whole
-run. The rtl, mutants and drc checks were still running and could not end
-before this record had to be written, so revision B's top has no verdict
-from this run. The fifth pass's whole run of this configuration found the
-same five mutant survivors as revision A's, which fail the release bars.
+corners, exceptions, constrained, clocks, sdc, macros and routing passed as
+well. The mutants' survivors are revision A's five (the same mutations,
+numbered 14, 17, 26, 28 and 30 in this draw), on the pending list. The
+crossings check, which failed in the fifth pass's run on the entry that
+named the starve flag by its RTL name, passes in a whole run. The drc check
+was still running and could not end before this record had to be written,
+so the run's last line is not here; with the mutants failed, it cannot end
+in SIGNOFF PASS.
 
 Own checks
 ----------
@@ -175,7 +179,7 @@ configuration  verdict at the release bars
 wse_part       SIGNOFF PASS
 wse_top        SIGNOFF FAIL, on the mutants alone (25 of 30)
 wse_part_revb  SIGNOFF PASS
-wse_top_revb   no verdict: rtl, mutants and drc had not ended
+wse_top_revb   mutants failed (25 of 30); drc had not ended
 ============== =================================================
 
 Release 1.0 is not stated. It needs SIGNOFF PASS of all four
