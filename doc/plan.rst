@@ -615,6 +615,15 @@ register, credit or output of the gated logic is not idle. Otherwise a
 synchronous reset would never reach the gated registers, and a pulse could
 be frozen at 1.
 
+A gated unit's registers hold while its clock is off, so a job's timing
+does not depend on how long the engine was idle before its start. After
+``rst_n``, and with the same memory responses, every AXI transfer of a job
+comes at the same ``clk`` cycle, counted from its first read request,
+however many cycles after the reset's release the job is started. The
+partitions' four-cycle frame phase, which only ``rst_n`` clears, is what
+this keeps fixed. The engine's testbench checks it in its ``reset_clk`` run
+with four starts, one cycle apart.
+
 Partition port budgets
 ----------------------
 

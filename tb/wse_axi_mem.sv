@@ -92,6 +92,8 @@ module wse_axi_mem
   longint first_write_cycle;
   longint last_write_cycle;
   longint last_response_cycle;
+  longint first_read_cycle;
+  longint traffic_hash;
   longint group_first_write [];
   int     table_writes [];
   int     data_bursts_open [];
@@ -299,6 +301,8 @@ module wse_axi_mem
     first_write_cycle = -1;
     last_write_cycle = -1;
     last_response_cycle = -1;
+    first_read_cycle = -1;
+    traffic_hash = 0;
     for (int i = 0; i < 4; i++)
       read_beats_by_id[i] = 0;
     foreach (group_first_write[i])
@@ -390,6 +394,14 @@ module wse_axi_mem
       fail($sformatf("%s id %0d at 0x%08h of %0d beats leaves the image", channel, id, addr, len + 1));
   endfunction
 
+  // Fold each handshake into a hash of the job's traffic, by channel and by its cycle counted from the
+  // first read request, so that two jobs compare equal only if every transfer came at the same cycle
+  function automatic void note_handshake(int channel);
+    if (first_read_cycle < 0)
+      return;
+    traffic_hash = traffic_hash * 1000003 + (cycle - first_read_cycle) * 8 + channel;
+  endfunction
+
   function automatic void accept_read();
     read_burst_t request;
     int field;
@@ -409,6 +421,9 @@ module wse_axi_mem
     request.due = cycle + read_latency_min + $urandom_range(read_latency_max - read_latency_min);
     read_queue.push_back(request);
     read_bursts++;
+    if (first_read_cycle < 0)
+      first_read_cycle = cycle;
+    note_handshake(0);
   endfunction
 
   function automatic void accept_write_address();
@@ -699,6 +714,7 @@ module wse_axi_mem
       if (axi_awvalid && axi_awready) begin
         accept_write_address();
         aw_accepted++;
+        note_handshake(1);
       end
       if (axi_wvalid && axi_wready) begin
         write_beat_t beat;
@@ -710,6 +726,7 @@ module wse_axi_mem
         beat.cycle = cycle;
         beat_queue.push_back(beat);
         write_beats++;
+        note_handshake(2);
       end
       while (write_queue.size() > 0 && beat_queue.size() > 0)
         retire_write_beat();
@@ -719,6 +736,7 @@ module wse_axi_mem
       if (axi_rvalid && axi_rready) begin
         read_beats++;
         read_beats_by_id[rid_q[1:0]]++;
+        note_handshake(3);
         if (rresp_q != OKAY)
           read_error_responses++;
         read_queue[read_slot].beat++;
@@ -735,6 +753,7 @@ module wse_axi_mem
           data_bursts_open[response_queue[0].record]--;
         void'(response_queue.pop_front());
         last_response_cycle = cycle;
+        note_handshake(4);
         if (bresp_q != OKAY)
           write_error_responses++;
       end

@@ -663,8 +663,58 @@ module wse_tb;
     if (seen)
       finish_job(32'h0, "job after rst_n", mean_width);
     clear_irq();
+    repeat_after_reset("tiles_1x1");
     if (revision_b)
       reset_clk_starved();
+  endtask
+
+  // The same job after rst_n alone, started 0 to 3 clk cycles later against the reset's release
+  // A job's timing does not depend on how long the engine was idle before its start, so with the same
+  // memory, whose latencies are fixed here, every transfer of the job must come at the same cycle,
+  // counted from its first read request. Four starts cover every phase of the partitions' four-cycle
+  // frame.
+  task automatic repeat_after_reset(string name);
+    longint length [4];
+    longint first_read [4];
+    longint hash [4];
+    real mean_width;
+    bit seen;
+    int differ = 0;
+    for (int k = 0; k < 4; k++) begin
+      mem.configure(32, 32, 16, 16, 100, 100, 100, 0, 0, 1'b0);
+      load_case(name);
+      program_settings();
+      @(posedge pclk);
+      #0.37;
+      rst_n = 1'b0;
+      repeat (20) @(posedge clk);
+      @(posedge pclk);
+      @(posedge clk);
+      repeat (k) @(posedge clk);
+      #0.29;
+      rst_n = 1'b1;
+      starved_expect = 0;
+      repeat (8) @(posedge pclk);
+      start_job();
+      wait_irq(job_limit(1), seen);
+      length[k] = -1;
+      first_read[k] = -1;
+      hash[k] = 0;
+      if (seen) begin
+        length[k] = mem.last_response_cycle - mem.first_read_cycle;
+        first_read[k] = mem.first_read_cycle - start_cycle;
+        hash[k] = mem.traffic_hash;
+        finish_job(32'h0, $sformatf("%s, started %0d cycles later after rst_n", name, k), mean_width);
+      end
+      clear_irq();
+      note($sformatf("%s, started %0d cycles later after rst_n: first read %0d cycles after the start, %0d cycles from it to the last write response, traffic hash %016h",
+                     name, k, first_read[k], length[k], hash[k]));
+      if (k > 0 && (length[k] != length[0] || hash[k] != hash[0]))
+        differ++;
+    end
+    if (differ > 0)
+      fail($sformatf("%s: %0d of 3 later starts after rst_n gave other traffic timing than the first (%0d, %0d, %0d and %0d cycles)",
+                     name, differ, length[0], length[1], length[2], length[3]));
   endtask
 
   // presetn alone in the middle of a job
