@@ -60,7 +60,7 @@ endef
 model: model-check
 
 .PHONY: all ci ci-flow tool-versions level synth floorplan place views picture equivalence check-floorplan \
-        check-floorplan-fails clean-level signoff signoff-layouts FORCE
+        check-floorplan-fails clean-level signoff signoff-layouts signoff-stream-a signoff-stream-b FORCE
 FORCE:
 
 all:
@@ -199,20 +199,23 @@ check-floorplan-fails: $(BUILD)/wse_part/1_synth.v
 # Sign-off
 # Every level of both revisions is built to GDS, the partition's revision A first with its final views. The
 # partition's whole sign-off run then goes side by side with the rest of the layouts: the top's revision A,
-# both levels' revision B from revision A's routed databases, and the XORs of the two revisions. Each
-# remaining run follows alone, the partition's before the top's of the same revision, since the top reads
-# the partition's run; the project's own checks come last, on the final netlists. Every step runs even
-# after a failure, and the target fails if any did. Each configuration is judged at the release bars, which
-# compare its figures with runs/signoff.csv. The sign-off writes that record only in a run of its own: after
-# a change that moves the figures, run make signoff SIGNOFF_FLAGS=--record and commit the file. The cores
-# are pinned: the partition's first run takes SIGNOFF_CORES beside the layouts' THREADS, and each later run
-# takes SIGNOFF_ALONE_CORES alone. The top's run at 14 cores ran out of the machine's 47 GB, since its
-# simulations and decks run side by side.
+# both levels' revision B from revision A's routed databases, and the XORs of the two revisions. Two streams
+# follow side by side: the top's revision A and then the project's own checks on the final netlists, and
+# revision B's partition and then its top. A top follows the partition run of its own revision, since it
+# reads that run. Every step runs even after a failure, and the target fails if any did. Each
+# configuration is judged at the release bars, which compare its figures with runs/signoff.csv. The
+# sign-off writes that record only in a run of its own: after a change that moves the figures, run make
+# signoff SIGNOFF_FLAGS=--record and commit the file. The cores are pinned: the partition's first run
+# takes SIGNOFF_CORES beside the layouts' THREADS, and each run of the two streams SIGNOFF_PAIR_CORES. One
+# top alone at 14 cores ran out of the machine's 47 GB, since its simulations and decks run side by side;
+# the two tops at 7 cores each, beside the own power check, peaked at 46 GB and 22 GB of swap. Run one
+# after the other, the four runs took over seven hours.
 SIGNOFF_LEVELS = wse_part wse_top wse_part_revb wse_top_revb
 SIGNOFF_FLAGS ?= --release
 SIGNOFF_CORES = 10
-SIGNOFF_ALONE_CORES = 8
+SIGNOFF_PAIR_CORES = 7
 OWN_CHECK_STAGES = RESET_STAGE=6_final SCAN_STAGE=6_final SPARE_STAGE=6_final POWER_STAGE=6_final
+SIGNOFF_FAILED = $(BUILD)/signoff/failed.txt
 
 signoff-level-%: FORCE
 	@mkdir -p $(BUILD)/signoff
@@ -224,18 +227,27 @@ signoff-layouts: FORCE
 	$(MAKE) LEVEL=wse_top gds final-views route-picture
 	$(MAKE) revb-all
 
+# The two streams; each notes its failed steps in SIGNOFF_FAILED
+signoff-stream-a: FORCE
+	@$(MAKE) --no-print-directory SIGNOFF_CORES=$(SIGNOFF_PAIR_CORES) signoff-level-wse_top \
+	  || echo "signoff wse_top" >> $(SIGNOFF_FAILED)
+	@$(MAKE) --no-print-directory own-checks $(OWN_CHECK_STAGES) || echo "own checks" >> $(SIGNOFF_FAILED)
+
+signoff-stream-b: FORCE
+	@$(MAKE) --no-print-directory SIGNOFF_CORES=$(SIGNOFF_PAIR_CORES) signoff-level-wse_part_revb \
+	  || echo "signoff wse_part_revb" >> $(SIGNOFF_FAILED)
+	@$(MAKE) --no-print-directory SIGNOFF_CORES=$(SIGNOFF_PAIR_CORES) signoff-level-wse_top_revb \
+	  || echo "signoff wse_top_revb" >> $(SIGNOFF_FAILED)
+
 signoff:
 	$(MAKE) LEVEL=wse_part gds final-views route-picture
-	@failed=""; \
+	@mkdir -p $(BUILD)/signoff; rm -f $(SIGNOFF_FAILED); \
 	$(MAKE) -k -j 2 --output-sync=target signoff-level-wse_part signoff-layouts \
-	  || failed="$$failed, partition sign-off or layouts"; \
-	for level in $(filter-out wse_part,$(SIGNOFF_LEVELS)); do \
-	  $(MAKE) --no-print-directory SIGNOFF_CORES=$(SIGNOFF_ALONE_CORES) signoff-level-$$level \
-	    || failed="$$failed, signoff $$level"; \
-	done; \
-	$(MAKE) --no-print-directory own-checks $(OWN_CHECK_STAGES) || failed="$$failed, own checks"; \
+	  || echo "partition sign-off or layouts" >> $(SIGNOFF_FAILED); \
+	$(MAKE) -j 2 --output-sync=target signoff-stream-a signoff-stream-b \
+	  || echo "a sign-off stream stopped" >> $(SIGNOFF_FAILED); \
 	for level in $(SIGNOFF_LEVELS); do tail -1 $(BUILD)/signoff/$$level.log; done; \
-	if [ -n "$$failed" ]; then echo "FAIL signoff: $${failed#, }"; exit 1; fi; \
+	if [ -s $(SIGNOFF_FAILED) ]; then echo "FAIL signoff: $$(paste -sd, $(SIGNOFF_FAILED) | sed 's/,/, /g')"; exit 1; fi; \
 	echo "signoff: every step ran to its end and every own check passed;" \
 	  "only a configuration whose SIGNOFF line above says PASS is signed off"
 
