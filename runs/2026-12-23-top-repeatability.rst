@@ -67,3 +67,15 @@ revisions: revision A's ``reset_clk`` run gives 2,631 cycles and one hash
 for all four starts in 1.4 s of wall time, revision B's 2,630 cycles and
 one hash in 3.1 s (that run also holds revision B's STARVED cases). The
 other runs' figures are those of the earlier release run.
+
+Result
+------
+
+In the whole runs of commit ``10dc6af`` at the release bars (record of
+both tops at the release bars of 2026-12-23), the mutants check catches
+the mutant in the ``reset_clk`` run at both revisions (revision B's run:
+2,632, 2,633, 2,630 and 2,631 cycles), and the ``all`` draw reaches 26 of
+30 at both, which passes the bar of 26. The four survivors left are those
+of the earlier record. The CI run of commit ``668b873``, whose
+``--only lock,design,bench,coverage,mutants`` at the top has no pending
+row left to hold a miss open, passes its mutants check too.

@@ -81,3 +81,6 @@ date,check,level,stage,result,figure,record
 2026-12-22,views against flat,engine revision B,6_final,recorded,partition-pin paths within 4.4 ps of flat; views more optimistic in 4 of 12,2026-12-22-handoff.rst
 2026-12-22,flat,wse_top with wse_part revision A,6_final,PASS,setup ss +3.5 ps; hold ff +5.3 ps (make handoff-flat),2026-12-22-handoff.rst
 2026-12-22,flat,wse_top with wse_part revision B,6_final,PASS,setup ss +3.5 ps; hold ff +5.3 ps (make handoff-flat),2026-12-22-handoff.rst
+2026-12-23,power,engine revision B,6_final,PASS,idle 5.0 to 5.2% per partition; 6.3% top; 5.3% engine,2026-12-23-signoff-tops.rst
+2026-12-23,bench timing after rst_n,wse_top revisions A and B,rtl,PASS,2631 (A) and 2630 (B) cycles with one traffic hash at four starts,2026-12-23-top-repeatability.rst
+2026-12-23,bench timing after rst_n bad input,wse_top mutant 27,rtl,FAIL as required,2633 2634 2631 and 2632 cycles,2026-12-23-top-repeatability.rst
