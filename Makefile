@@ -229,11 +229,13 @@ signoff-layouts: FORCE
 
 # The two streams; each notes its failed steps in SIGNOFF_FAILED
 signoff-stream-a: FORCE
+	@mkdir -p $(BUILD)/signoff
 	@$(MAKE) --no-print-directory SIGNOFF_CORES=$(SIGNOFF_PAIR_CORES) signoff-level-wse_top \
 	  || echo "signoff wse_top" >> $(SIGNOFF_FAILED)
 	@$(MAKE) --no-print-directory own-checks $(OWN_CHECK_STAGES) || echo "own checks" >> $(SIGNOFF_FAILED)
 
 signoff-stream-b: FORCE
+	@mkdir -p $(BUILD)/signoff
 	@$(MAKE) --no-print-directory SIGNOFF_CORES=$(SIGNOFF_PAIR_CORES) signoff-level-wse_part_revb \
 	  || echo "signoff wse_part_revb" >> $(SIGNOFF_FAILED)
 	@$(MAKE) --no-print-directory SIGNOFF_CORES=$(SIGNOFF_PAIR_CORES) signoff-level-wse_top_revb \
