@@ -25,7 +25,7 @@ to end.
 
 Both tops ran side by side from 03:58, each ``make signoff-level-NAME
 SIGNOFF_CORES=7``, beside the own power check of revision B for its first
-23 minutes and, from 05:55, beside a CI run. The machine peaked at 46 GB
+23 minutes and, from about 05:55, beside a CI run. The machine peaked at 46 GB
 of its 47 GB and 22 GB of swap while the power check ran.
 
 Top, revision A
