@@ -113,6 +113,27 @@ check-flat-fails:
 	grep -E '^  hold ff top to partition +-[0-9]+\.[0-9] ps .* -> u_part0/' $(FLAT_LATE)/check.log
 	@echo "the flat check failed the late partition clock, as it must"
 
+# Memory derates against the kit's spread between corners
+# The bad input is a copy of the partition's functional constraints in which the brick-buffer banks take only
+# 10% late at SS.
+.PHONY: check-derates check-derates-fails
+DERATE_SDC   = constraints/wse_part_func.sdc constraints/wse_part_shift.sdc constraints/wse_top_func.sdc \
+               constraints/wse_top_shift.sdc
+DERATE_FAILS = $(CHECKS_OUT)/derates_fails
+
+check-derates:
+	python3 checks/corner_spread.py --table $(CHECKS_OUT)/derates/spread.txt --sdc $(DERATE_SDC)
+
+check-derates-fails:
+	@mkdir -p $(DERATE_FAILS)
+	sed 's/? 1.10 : 1.55}/? 1.10 : 1.10}/' constraints/wse_part_func.sdc > $(DERATE_FAILS)/wse_part_func.sdc
+	if python3 checks/corner_spread.py --table $(DERATE_FAILS)/spread.txt --sdc $(DERATE_FAILS)/wse_part_func.sdc \
+	    > $(DERATE_FAILS)/check.log; then \
+	  echo "the derate check passed banks derated by 10% at SS"; exit 1; fi
+	grep '^FAIL corner spread' $(DERATE_FAILS)/check.log
+	grep -q 'at SS: late delay 1.10, where the spread needs at least' $(DERATE_FAILS)/check.log
+	@echo "the derate check failed the 10% derate, as it must"
+
 # All checks
 # Every check runs even after a failure, and the target fails if any did. The floorplan check is taken on the
 # layouts as they stand, so that a changed source does not start the flow again from here.
@@ -120,9 +141,10 @@ OWN_CHECKS = check-reset "check-scan LEVEL=wse_part" "check-scan LEVEL=wse_top" 
              "check-vt LEVEL=wse_top" check-power check-power-revb "check-spares LEVEL=wse_part" "check-spares LEVEL=wse_top" \
              "check-floorplan LEVEL=wse_part -o $(BUILD)/wse_part/3_place.odb" \
              "check-floorplan LEVEL=wse_top -o $(BUILD)/wse_top/3_place.odb" check-ir check-flat \
-             "xor-revb LEVEL=wse_part" "xor-revb LEVEL=wse_top"
+             "xor-revb LEVEL=wse_part" "xor-revb LEVEL=wse_top" check-derates "memory-slack LEVEL=wse_part" \
+             "memory-slack LEVEL=wse_top"
 OWN_CHECKS_FAILS = check-reset-fails check-scan-fails check-vt-fails check-power-fails check-spares-fails \
-                   check-ir-fails check-floorplan-fails check-flat-fails
+                   check-ir-fails check-floorplan-fails check-flat-fails check-derates-fails
 
 own-checks:
 	@failed=""; \

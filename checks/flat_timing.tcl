@@ -38,10 +38,15 @@ progress "parasitics read"
 set ::clock_tree_built 1
 source $::env(FLAT_SDC)
 
-# Derate the brick-buffer banks by 10%, as the partition's own constraints do, because their Liberty has a
-# typical corner only and the top's constraints name only the top's memories.
-set_timing_derate -early -cell_delay 0.90 [get_lib_cells */fakeram_256x128]
-set_timing_derate -late -cell_delay 1.10 [get_lib_cells */fakeram_256x128]
+# Scale every memory's delays and checks by the kit's own spread from TT to this corner, as sign-off does in its
+# session of the corner, because their Liberty has a typical corner only. The top's constraints name only the
+# top's memories and cannot tell this session's corner.
+set memory_cells [get_lib_cells {*/fakeram_256x128 */fakeram7_256x256 */fakeram7_64x256}]
+set slow [expr {$corner eq "ss"}]
+set_timing_derate -late -cell_delay [expr {$slow ? 1.55 : 1.10}] $memory_cells
+set_timing_derate -early -cell_delay [expr {$slow ? 0.90 : 0.65}] $memory_cells
+set_timing_derate -late -cell_check [expr {$slow ? 1.75 : 1.00}] $memory_cells
+set_timing_derate -early -cell_check [expr {$slow ? 1.50 : 1.00}] $memory_cells
 set_propagated_clock [all_clocks]
 progress "constraints read"
 

@@ -25,9 +25,15 @@ set_timing_derate -late -cell_delay 1.05
 set_timing_derate -early -net_delay 0.95
 set_timing_derate -late -net_delay 1.05
 
-# Derate the return and write-combining buffers by 10%, because their Liberty has a typical corner only.
-set_timing_derate -early -cell_delay 0.90 [get_lib_cells {*/fakeram7_256x256 */fakeram7_64x256}]
-set_timing_derate -late -cell_delay 1.10 [get_lib_cells {*/fakeram7_256x256 */fakeram7_64x256}]
+# Scale the return and write-combining buffers' delays and checks by the kit's own spread from TT to SS and
+# FF, because their Liberty has a typical corner only. Sign-off names the corner of each session, and a
+# session without that name takes the SS and FF figures together.
+set memory_cells [get_lib_cells {*/fakeram7_256x256 */fakeram7_64x256}]
+set signoff_role [expr {[info exists ::SIGNOFF_ROLE] ? $::SIGNOFF_ROLE : ""}]
+set_timing_derate -late -cell_delay [expr {$signoff_role in {typical fast} ? 1.10 : 1.55}] $memory_cells
+set_timing_derate -early -cell_delay [expr {$signoff_role in {slow typical} ? 0.90 : 0.65}] $memory_cells
+set_timing_derate -late -cell_check [expr {$signoff_role in {typical fast} ? 1.00 : 1.75}] $memory_cells
+set_timing_derate -early -cell_check [expr {$signoff_role in {slow} ? 1.50 : 1.00}] $memory_cells
 
 source /opt/signoff/sdc.tcl
 

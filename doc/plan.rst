@@ -659,6 +659,87 @@ than its own clock arrival plus a clock to output of at least 20 ps at the
 fast corner, so the partition needs only its pin buffer to meet the 8 ps
 hold uncertainty.
 
+Memory corners
+--------------
+
+The engine uses three memory models: ``fakeram_256x128`` in the partition,
+and ``fakeram7_256x256`` and ``fakeram7_64x256`` at the top. Each has a
+single Liberty view, at TT (0.7 V, 25 C), with a clock to output of 218 ps
+and setup and hold checks of 50 ps at every input. Setup is timed at SS
+(0.63 V, 100 C) and hold at SS and FF, so the memories' delays and checks at
+those corners are scaled from TT by the spread that the kit's own cells
+show between their three corners.
+
+The spread was measured on the RVT and LVT cells of the five libraries that
+the design uses, rise and fall, at three points of each table: input slews
+of 5, 20 and 80 ps with loads of 0.72, 2.88 and 11.52 fF for delays, and
+equal data and clock slews of 5, 20 and 80 ps for checks.
+
+=============================== ====== ============== ==============
+arcs                            points SS/TT          FF/TT
+=============================== ====== ============== ==============
+inverters and buffers           60     1.26 to 1.51   0.71 to 0.83
+NAND, NOR, AO, OA and XOR       99     1.28 to 1.53   0.69 to 0.81
+flop clock to output            36     1.38 to 1.53   0.70 to 0.78
+clock gate clock to output      21     1.35 to 1.54   0.68 to 0.77
+setup checks of 20 ps or more   53     1.21 to 1.72   0.62 to 0.95
+hold checks of 20 ps or more    5      1.31 to 1.46   0.71 to 0.82
+=============================== ====== ============== ==============
+
+``make check-derates`` repeats the measurement and fails if any of the four
+constraint files scales a memory by less than the spread needs.
+
+The memories are scaled with ``set_timing_derate`` on their library cells:
+``-cell_delay`` for the clock to output and ``-cell_check`` for the setup
+and hold checks, since a memory's checks come from its typical view as
+well.
+
+=========================== ====== ====== ====== ==============
+memory derate               SS     TT     FF     both corners
+=========================== ====== ====== ====== ==============
+late delay                  1.55   1.10   1.10   1.55
+early delay                 0.90   0.90   0.65   0.65
+setup check (late)          1.75   1.00   1.00   1.75
+hold check (early)          1.50   1.00   1.00   1.00
+=========================== ====== ====== ====== ==============
+
+A memory's clock to output is thus 338 ps at SS and 142 ps at FF, its setup
+check 87.5 ps at SS, and its hold check 75 ps at SS and 50 ps at FF. The
+figures cover the memories for these reasons:
+
+* The late factor of 1.55 lies above the largest SS/TT ratio of any delay
+  arc (1.541, the clock gate's clock to output at 80 ps and 11.52 fF), and
+  the early factor of 0.65 below the smallest FF/TT ratio (0.675, the same
+  arc). A flop's clock to output, the arc nearest to a memory's read, stays
+  within both.
+* A flop's setup or hold check of a few ps is the difference of two delays,
+  and its ratio between corners scatters from below 1 to above 2 or changes
+  sign. Only positive checks of 20 ps or more at TT are therefore compared
+  with the memories' 50 ps. The setup factor of 1.75 lies above their
+  largest ratio (1.72) and adds 37.5 ps, where no setup check of the kit
+  grows by more than 23.5 ps from TT to SS. The hold factor of 1.50 lies
+  above their largest ratio at SS (1.46).
+* At FF the positive hold checks shrink (0.82 of TT at most), and sign-off
+  accepts no check derate below 1, so the memories' hold stays at 50 ps.
+* At TT and on the far side of each corner, the derates keep the 10% that
+  sign-off requires on a view with a typical corner only.
+
+Sign-off times each corner in a session of its own and names the corner's
+role to the constraints, which then take that corner's column. OpenSTA's
+``set_timing_derate`` has no corner option, so a session that loads SS and
+FF together, as the flow's clock tree, routing and final stages do, takes
+the last column. There the late figure applies at FF as well and the early
+figure at SS, which costs only margin that those corners do not need, and
+the SS hold check is not scaled. The flat timing check and ``make
+memory-slack`` time one corner a session and use that corner's column.
+
+Every timing figure on a path that starts or ends at a memory rests on
+these scaled typical models, not on characterized SS or FF views, and is an
+estimate. So is a level's worst slack wherever such a path sets it. ``make
+LEVEL=... memory-slack`` reports each level's worst memory path at SS and at
+FF (``memory_setup_slack_ns`` and ``memory_hold_slack_ns``), so that you can
+tell which figures those are.
+
 Verification
 ------------
 
