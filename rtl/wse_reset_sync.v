@@ -1,13 +1,19 @@
 // Reset synchronizer
-module wse_reset_sync (
+module wse_reset_sync #(
+    parameter HOLD_CYCLES = 1
+) (
     input  wire clk,
     input  wire rst_n_in,
     input  wire test_mode,
-    output wire rst_n_out
+    output wire rst_n_out,
+    output wire port_open
 );
 
-    reg stage1;
-    reg stage2;
+    localparam DEPTH = (HOLD_CYCLES > 1) ? HOLD_CYCLES - 1 : 1;
+
+    reg             stage1;
+    reg             stage2;
+    reg [DEPTH-1:0] history;
 
     // Capture the pin in the first stage only
     // The first flop clears at once, so a pulse shorter than a clock period
@@ -22,13 +28,35 @@ module wse_reset_sync (
         end
     end
 
+    // Hold the synchronized reset low for HOLD_CYCLES cycles at least
+    // A pulse that no edge or only one edge sees would otherwise reset the
+    // logic at one or two edges only, too few for the registered copy that a
+    // partition takes to overlap with this level's reset. The history has no
+    // reset and is known once the pin has been low for HOLD_CYCLES edges.
+    wire held = (HOLD_CYCLES == 1) || (history == {DEPTH{1'b0}});
+
     always @(posedge clk) begin
-        stage2 <= stage1;
+        stage2 <= stage1 & (stage2 | held);
     end
+
+    generate
+        if (DEPTH == 1) begin : single
+            always @(posedge clk) begin
+                history <= stage2;
+            end
+        end else begin : chain
+            always @(posedge clk) begin
+                history <= {history[DEPTH-2:0], stage2};
+            end
+        end
+    endgenerate
 
     // Hold the reset released in test mode
     // Scan then shifts through every register, and the pin reaches nothing
     // but the first stage in any mode.
     assign rst_n_out = stage2 | test_mode;
+
+    // Close the ports from the pin's fall until the logic has left reset
+    assign port_open = (stage1 & stage2) | test_mode;
 
 endmodule

@@ -62,21 +62,32 @@ module wse_top (
 );
 
     // Reset synchronizers
+    // The clk side's reset lasts three cycles at least, so that the top and
+    // the partitions, which take a registered copy, are in reset together for
+    // two edges after any pulse.
     wire rst_n_sync;
     wire presetn_sync;
+    wire axi_open;
+    wire apb_open;
 
-    wse_reset_sync u_rst_sync (
+    wse_reset_sync #(
+        .HOLD_CYCLES (3)
+    ) u_rst_sync (
         .clk       (clk),
         .rst_n_in  (rst_n),
         .test_mode (test_mode),
-        .rst_n_out (rst_n_sync)
+        .rst_n_out (rst_n_sync),
+        .port_open (axi_open)
     );
 
-    wse_reset_sync u_preset_sync (
+    wse_reset_sync #(
+        .HOLD_CYCLES (1)
+    ) u_preset_sync (
         .clk       (pclk),
         .rst_n_in  (presetn),
         .test_mode (test_mode),
-        .rst_n_out (presetn_sync)
+        .rst_n_out (presetn_sync),
+        .port_open (apb_open)
     );
 
     // Chains are stitched in the layout.
@@ -89,20 +100,20 @@ module wse_top (
     wire check_enable = rst_n & rst_n_sync;
 
     // AXI handshakes
-    // The pin and the synchronized reset both gate every valid and ready, so
+    // The pin and both synchronizer stages gate every valid and ready, so
     // they fall as soon as rst_n falls and rise only once the registers
-    // behind them have left reset.
+    // behind them have left reset, even after a pulse that no edge sees.
     wire arvalid_raw;
     wire rready_raw;
     wire awvalid_raw;
     wire wvalid_raw;
     wire bready_raw;
 
-    assign axi_arvalid = arvalid_raw & rst_n_sync & rst_n;
-    assign axi_rready  = rready_raw & rst_n_sync & rst_n;
-    assign axi_awvalid = awvalid_raw & rst_n_sync & rst_n;
-    assign axi_wvalid  = wvalid_raw & rst_n_sync & rst_n;
-    assign axi_bready  = bready_raw & rst_n_sync & rst_n;
+    assign axi_arvalid = arvalid_raw & axi_open & rst_n;
+    assign axi_rready  = rready_raw & axi_open & rst_n;
+    assign axi_awvalid = awvalid_raw & axi_open & rst_n;
+    assign axi_wvalid  = wvalid_raw & axi_open & rst_n;
+    assign axi_bready  = bready_raw & axi_open & rst_n;
 
     // Job settings from the controller
     wire            job_start;
@@ -271,12 +282,14 @@ module wse_top (
     );
 
     // APB handshake and interrupt
-    // The pin gates them as well, so they fall as soon as presetn falls.
+    // The pin and both synchronizer stages gate them as well, so they fall as
+    // soon as presetn falls and an access is held over a pulse that no edge
+    // sees.
     wire pready_raw;
     wire irq_raw;
 
-    assign apb_pready = pready_raw & presetn;
-    assign irq        = irq_raw & presetn;
+    assign apb_pready = pready_raw & apb_open & presetn;
+    assign irq        = irq_raw & apb_open & presetn;
 
     // Registers, crossings and job control
     wse_ctrl u_ctrl (
