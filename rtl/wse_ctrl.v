@@ -267,7 +267,10 @@ module wse_ctrl (
     // Job state on clk
     // In reset the acknowledge follows the request and the tag follows the
     // host, so a start that meets a clk reset is absorbed and reported as
-    // an abort instead of running after the reset.
+    // an abort instead of running after the reset. The tag goes on following
+    // the host until the status channel is flushed, because pclk can still
+    // take a word sent before the reset and adopt its tag after a presetn.
+    wire       status_flush;
     reg        job_tag;
     reg        job_finished;
     reg        job_launch;
@@ -293,6 +296,9 @@ module wse_ctrl (
             job_launch <= 1'b0;
             if (!start_request_sync) begin
                 start_acknowledge <= 1'b0;
+            end
+            if (status_flush) begin
+                job_tag <= start_request_sync ? host_tag : host_tag_sync;
             end
             // Launch inside the accept branch, like job_active
             // The request can still be unknown when the pclk side's reset acts
@@ -372,6 +378,7 @@ module wse_ctrl (
         .job_fmt_error     (job_fmt_error),
         .job_wr_error      (job_wr_error),
         .job_starve_cycles (job_starve_cycles),
+        .flush             (status_flush),
         .pclk              (pclk),
         .presetn           (presetn),
         .start_accept      (start_accept),

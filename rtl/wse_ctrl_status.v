@@ -12,6 +12,7 @@ module wse_ctrl_status (
     input  wire         job_fmt_error,
     input  wire         job_wr_error,
     input  wire [31:0]  job_starve_cycles,
+    output reg          flush,
 
     // pclk domain events
     input  wire         pclk,
@@ -50,15 +51,33 @@ module wse_ctrl_status (
 
     // clk side: word register and request
     // The word register has no reset. It is loaded only while the channel
-    // is idle and is sampled by pclk only while the request is high, so a
-    // clk reset never changes it under a capture.
+    // is idle, which after a clk reset means once the pclk side has
+    // confirmed that it sees the request low, and pclk samples it only while
+    // the request is high. So a clk reset never changes it under a capture.
     reg  [WORD_BITS-1:0] word;
     reg                  request;
     reg                  send_pending;
     reg                  report_pending;
     wire                 acknowledge_sync;
     wire                 synced_sync;
+    wire                 flush_acknowledge_sync;
     reg                  synced;
+
+    // Flush the channel after a clk reset
+    // The reset drops the request, but an acknowledge of the dropped request
+    // can still be on its way back. The clk side therefore sends nothing
+    // until pclk has seen the request low, acknowledged that on a line of
+    // its own, and dropped that line again.
+    always @(posedge clk) begin
+        if (!rst_n) begin
+            flush <= 1'b1;
+        end else if (flush_acknowledge_sync) begin
+            flush <= 1'b0;
+        end
+    end
+
+    wire channel_idle = !request && !acknowledge_sync && !flush && !flush_acknowledge_sync;
+    wire load_word    = channel_idle && send_pending && !state_changed;
 
     // A completion stays pending until a word carrying it is acknowledged,
     // so that a completion during a pclk reset still sets DONE afterwards.
@@ -82,7 +101,7 @@ module wse_ctrl_status (
             end
             if (request && acknowledge_sync) begin
                 request <= 1'b0;
-            end else if (!request && !acknowledge_sync && send_pending && !state_changed) begin
+            end else if (load_word) begin
                 request      <= 1'b1;
                 send_pending <= 1'b0;
             end
@@ -90,7 +109,7 @@ module wse_ctrl_status (
     end
 
     always @(posedge clk) begin
-        if (rst_n && !request && !acknowledge_sync && send_pending && !state_changed) begin
+        if (rst_n && load_word) begin
             word <= {report_pending, job_starve_cycles, job_wr_error, job_fmt_error, job_rd_error,
                      job_finished, job_running, job_tag};
         end
@@ -124,6 +143,31 @@ module wse_ctrl_status (
             acknowledge <= 1'b0;
         end
     end
+
+    // Acknowledge the flush once the request is seen low
+    // The acknowledge of any earlier request falls at the same edge.
+    wire flush_sync;
+    reg  flush_acknowledge;
+
+    wse_sync #(.WIDTH(1)) u_flush_sync (
+        .clk (pclk),
+        .d   (flush),
+        .q   (flush_sync)
+    );
+
+    always @(posedge pclk) begin
+        if (!presetn) begin
+            flush_acknowledge <= 1'b0;
+        end else begin
+            flush_acknowledge <= flush_sync && !request_sync;
+        end
+    end
+
+    wse_sync #(.WIDTH(1)) u_flush_acknowledge_sync (
+        .clk (clk),
+        .d   (flush_acknowledge),
+        .q   (flush_acknowledge_sync)
+    );
 
     // Decode the received word
     wire        word_tag       = word[0];

@@ -48,13 +48,13 @@ reason = "scan flops are swapped in and stitched after the floorplan, so the RTL
 scheme = "reset"
 from = ["rst_n", "presetn"]
 modes = ["func"]
-reason = "each pin clears only the first stage of its own two-stage synchronizer, whose second stage changes on clock edges alone and resets the domain synchronously"
+reason = "each pin clears only the first stage of its own synchronizer, whose second stage changes on clock edges alone and resets the domain synchronously, and the first stage also closes the ports, which are outputs and load no register"
 
 # Start and status handshakes
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_ctrl.start_request", "u_ctrl.start_acknowledge", "u_ctrl.u_status.request", "u_ctrl.u_status.acknowledge", "u_ctrl.u_status.synced"]
-reason = "single-bit request, acknowledge and synced flags of the start and status handshakes, each through a two-flop synchronizer"
+from = ["u_ctrl.start_request", "u_ctrl.start_acknowledge", "u_ctrl.u_status.request", "u_ctrl.u_status.acknowledge", "u_ctrl.u_status.synced", "u_ctrl.u_status.flush", "u_ctrl.u_status.flush_acknowledge"]
+reason = "single-bit request, acknowledge, synced and flush flags of the start and status handshakes, each through a two-flop synchronizer"
 
 [[crossing]]
 scheme = "synchroniser"
@@ -66,7 +66,7 @@ reason = "the job tag toggles only with a new start request and goes through the
 scheme = "qualified"
 from = ["u_ctrl.u_status.host_tag"]
 to = ["u_ctrl.job_tag"]
-reason = "the clk side takes the tag only while the synchronized start request is high, and the tag does not change until that request is acknowledged"
+reason = "the clk side takes the tag directly only while the synchronized start request is high, and the tag does not change until that request is acknowledged, and otherwise it takes the synchronized copy"
 
 # Settings into the clk side's job registers
 [[crossing]]
@@ -78,7 +78,7 @@ reason = "settings are pclk registers that a write cannot change while BUSY, and
 [[crossing]]
 scheme = "qualified"
 from = ["u_ctrl.u_status.word"]
-reason = "the clk side loads the word only while the handshake is idle and holds it while its request is high, and pclk captures it only on the synchronized request"
+reason = "the clk side loads the word only while the handshake is idle, which after a clk reset is once pclk has acknowledged a flush with the request seen low, holds it while its request is high, and pclk captures it only on the synchronized request"
 
 [power]
 workload = "test=workload"
