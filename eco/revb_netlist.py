@@ -115,30 +115,39 @@ def top(net):
     clk = net.instances[net.register("u_ctrl.u_status.request")]["pins"]["CLK"]
     pclk = net.instances[net.register("u_ctrl.u_status.synced")]["pins"]["CLK"]
 
-    # Note the job's first block and the starve flag on clk
-    start = net.cell("INVx2", "eco_start", A=net.qn("u_ctrl.u_start_sync.stage2[0]"),
-                     Y=net.wire("eco_start"))
-    begun_n = net.wire("eco_begun_n")
-    begun_d = net.cell("AOI22x1", "eco_begun_d", A1=begun_n, A2=net.qn("u_pack.rate_valid"),
-                       B1=start, B2=start, Y=net.wire("eco_begun_d"))
-    net.cell("SDFHx1", flop("u_ctrl.u_status.output_begun"), CLK=clk, D=begun_d, SE="scan_en",
-             SI=begun_d, QN=begun_n)
-    starved_n = net.wire("eco_starved_n")
-    set_term = net.cell("OAI22x1", "eco_starved_set", A1=net.qn("u_dispatch.starving"), A2=begun_n,
-                        B1=starved_n, B2=starved_n, Y=net.wire("eco_starved_set"))
+    # Bring the partitions' mid-tile starve outputs onto nets
+    # Revision A leaves the pins unloaded, so synthesis may have left them unconnected.
+    tiles = []
+    for index in range(4):
+        key = "u_part%d" % index
+        pins = net.instances[key]["pins"]
+        tile = pins.get("sts_starve_tile", "").strip()
+        if not tile:
+            tile = net.wire("eco_starve_tile_%d" % index)
+            net.connect(key, "sts_starve_tile", tile)
+        tiles.append(tile)
+
+    # Set the flag on a starve in the middle of a tile
+    # starved clears on the clk reset, while the pclk side is not synced and on the synchronized start request.
+    south = net.cell("NOR2x1", "eco_tile_south", A=tiles[0], B=tiles[1], Y=net.wire("eco_tile_south"))
+    north = net.cell("NOR2x1", "eco_tile_north", A=tiles[2], B=tiles[3], Y=net.wire("eco_tile_north"))
+    tile_any = net.cell("NAND2x1", "eco_tile_any", A=south, B=north, Y=net.wire("eco_tile_any"))
     live = net.cell("NOR2x1", "eco_starved_live", A=net.qn("u_rst_sync.stage2"),
                     B=net.qn("u_ctrl.u_status.u_acknowledge_sync.stage2[1]"),
                     Y=net.wire("eco_starved_live"))
-    keep_n = net.cell("NAND2x1", "eco_starved_keep", A=set_term, B=live, Y=net.wire("eco_starved_keep"))
-    starved_d = net.cell("NOR2x1", "eco_starved_d", A=keep_n, B=start, Y=net.wire("eco_starved_d"))
+    clear = net.cell("NAND2x1", "eco_starved_clear", A=live, B=net.qn("u_ctrl.u_start_sync.stage2[0]"),
+                     Y=net.wire("eco_starved_clear"))
+    starved_n = net.wire("eco_starved_n")
+    starved = net.cell("INVx2", "eco_stage1_d", A=starved_n, Y=net.wire("eco_stage1_d"))
+    quiet = net.cell("NOR2x1", "eco_starved_quiet", A=starved, B=tile_any, Y=net.wire("eco_starved_quiet"))
+    starved_d = net.cell("NOR2x1", "eco_starved_d", A=clear, B=quiet, Y=net.wire("eco_starved_d"))
     net.cell("SDFHx1", flop("u_ctrl.u_status.starved"), CLK=clk, D=starved_d, SE="scan_en",
              SI=starved_d, QN=starved_n)
 
     # Synchronize into pclk, keeping the RTL's polarity in each stage
-    stage1_d = net.cell("INVx2", "eco_stage1_d", A=starved_n, Y=net.wire("eco_stage1_d"))
     stage1_n = net.wire("eco_stage1_n")
-    net.cell("SDFHx1", flop("u_ctrl.u_status.u_starved_sync.stage1"), CLK=pclk, D=stage1_d,
-             SE="scan_en", SI=stage1_d, QN=stage1_n)
+    net.cell("SDFHx1", flop("u_ctrl.u_status.u_starved_sync.stage1"), CLK=pclk, D=starved,
+             SE="scan_en", SI=starved, QN=stage1_n)
     stage2_d = net.cell("INVx2", "eco_stage2_d", A=stage1_n, Y=net.wire("eco_stage2_d"))
     stage2_n = net.wire("eco_stage2_n")
     net.cell("SDFHx1", flop("u_ctrl.u_status.u_starved_sync.stage2"), CLK=pclk, D=stage2_d,

@@ -8,16 +8,15 @@
  
      // job settings on clk
      input  wire         clk,
-@@ -39,6 +40,8 @@
+@@ -39,6 +40,7 @@
      input  wire         rd_error,
      input  wire         fmt_error,
      input  wire [31:0]  starve_cycles,
-+    input  wire         starve_any,
-+    input  wire         pack_step,
++    input  wire [3:0]   starve_tile,
      input  wire         wr_done,
      input  wire         wr_error
  );
-@@ -64,6 +67,7 @@
+@@ -64,6 +66,7 @@
      wire        busy;
      wire        host_tag;
      wire        irq_done;
@@ -25,7 +24,7 @@
      wire [31:0] read_data;
      wire        read_hit;
  
-@@ -116,6 +120,14 @@
+@@ -116,6 +119,14 @@
          end
      end
  
@@ -40,17 +39,16 @@
      // Register writes
      wire do_write = access && apb_pready && write_ok;
  
-@@ -372,6 +384,9 @@
-         .job_fmt_error     (job_fmt_error),
+@@ -379,6 +390,8 @@
          .job_wr_error      (job_wr_error),
          .job_starve_cycles (job_starve_cycles),
-+        .starve_any        (starve_any),
-+        .pack_step         (pack_step),
+         .flush             (status_flush),
++        .starve_tile       (starve_tile),
 +        .start_request_sync(start_request_sync),
          .pclk              (pclk),
          .presetn           (presetn),
          .start_accept      (start_accept),
-@@ -381,6 +396,7 @@
+@@ -388,6 +401,7 @@
          .busy              (busy),
          .host_tag          (host_tag),
          .irq_done          (irq_done),
@@ -60,17 +58,16 @@
          .cur_base          (cur_base),
 --- a/rtl/wse_ctrl_status.v
 +++ b/rtl/wse_ctrl_status.v
-@@ -12,6 +12,9 @@
-     input  wire         job_fmt_error,
+@@ -13,6 +13,8 @@
      input  wire         job_wr_error,
      input  wire [31:0]  job_starve_cycles,
-+    input  wire         starve_any,
-+    input  wire         pack_step,
+     output reg          flush,
++    input  wire [3:0]   starve_tile,
 +    input  wire         start_request_sync,
  
      // pclk domain events
      input  wire         pclk,
-@@ -23,6 +26,7 @@
+@@ -24,6 +26,7 @@
      output reg          busy,
      output reg          host_tag,
      output reg          irq_done,
@@ -78,34 +75,21 @@
  
      // register read
      input  wire [9:0]   read_index,
-@@ -206,6 +210,45 @@
+@@ -250,6 +253,32 @@
          end
      end
  
-+    // Note the job's first block at the packer
-+    // The lanes wait for the job's first planes before any block leaves, and the starve count includes that
-+    // wait, so the flag below takes only starves after this. No reset is needed, because no starve comes
-+    // before the next start, which clears it.
-+    reg output_begun;
-+
-+    always @(posedge clk) begin
-+        if (start_request_sync) begin
-+            output_begun <= 1'b0;
-+        end else if (pack_step) begin
-+            output_begun <= 1'b1;
-+        end
-+    end
-+
 +    // Starve flag on clk
-+    // Cleared by rst_n, by a start request, and while the pclk side is not synced, which is how a presetn
-+    // alone clears it.
++    // Set by a starve in the middle of a partition's tile, and cleared by rst_n, by a start request, and while
++    // the pclk side is not synced, which is how a presetn alone clears it. The partitions' outputs are
++    // registers, so the flag takes them without a register of its own.
 +    reg  starved;
 +    wire starved_sync;
 +
 +    always @(posedge clk) begin
 +        if (!rst_n || !synced_sync || start_request_sync) begin
 +            starved <= 1'b0;
-+        end else if (starve_any && output_begun) begin
++        end else if (starve_tile != 4'd0) begin
 +            starved <= 1'b1;
 +        end
 +    end
@@ -126,26 +110,7 @@
                                 fmt_error, rd_error, done, busy};
 --- a/rtl/wse_pack.v
 +++ b/rtl/wse_pack.v
-@@ -41,7 +41,8 @@
-     output reg           rec_close_slot,
-     output reg  [5:0]    rec_close_beats,
-     output reg           walk_done,
--    output wire          pack_idle
-+    output wire          pack_idle,
-+    output wire          pack_step
- );
- 
-     // Local copy of the start pulse
-@@ -388,6 +389,8 @@
-     end
- 
-     wire       rated = rate_valid && !rate_flush;
-+
-+    assign pack_step = rate_valid;
-     wire [4:0] width;
-     wire [4:0] cap;
-     wire       need_fits;
-@@ -481,6 +484,8 @@
+@@ -481,6 +481,8 @@
      end
  
      // Round stage
@@ -154,7 +119,7 @@
      reg         round_valid;
      reg         round_flush;
      reg         round_wide;
-@@ -509,7 +514,7 @@
+@@ -509,7 +511,7 @@
          round_exp    <= rate_exp;
          round_mant_inverted <= ~rate_mant;
          round_carry  <= need_fits ? 16'd0 : round_up;
@@ -165,10 +130,20 @@
      end
 --- a/rtl/wse_top.v
 +++ b/rtl/wse_top.v
-@@ -272,11 +272,14 @@
- 
-     // APB handshake and interrupt
-     // The pin gates them as well, so they fall as soon as presetn falls.
+@@ -174,8 +174,8 @@
+     wire [3:0]      part_out_credit;
+     wire [3:0]      part_sts_busy;
+     wire [3:0]      part_sts_starve;
+-    /* verilator lint_off UNUSEDSIGNAL */
+     wire [3:0]      part_sts_starve_tile;
++    /* verilator lint_off UNUSEDSIGNAL */
+     wire [3:0]      part_sts_error;
+     wire [4*4-1:0]  part_scan_out;
+     /* verilator lint_on UNUSEDSIGNAL */
+@@ -286,11 +286,14 @@
+     // The pin and both synchronizer stages gate them as well, so they fall as
+     // soon as presetn falls and an access is held over a pulse that no edge
+     // sees.
 -    wire pready_raw;
 -    wire irq_raw;
 +    wire        pready_raw;
@@ -176,13 +151,13 @@
 +    wire [31:0] read_word;
 +    wire        read_starved;
  
-     assign apb_pready = pready_raw & presetn;
-     assign irq        = irq_raw & presetn;
+     assign apb_pready = pready_raw & apb_open & presetn;
+     assign irq        = irq_raw & apb_open & presetn;
 +    assign apb_prdata = read_word | {23'd0, read_starved, 8'd0};
  
      // Registers, crossings and job control
      wse_ctrl u_ctrl (
-@@ -288,10 +291,11 @@
+@@ -302,10 +305,11 @@
          .apb_paddr      (apb_paddr[11:2]),
          .apb_pwdata     (apb_pwdata),
          .apb_pstrb      (apb_pstrb),
@@ -195,30 +170,11 @@
          .clk            (clk),
          .rst_n          (rst_n_sync),
          .job_start      (job_start),
-@@ -314,6 +318,8 @@
+@@ -328,6 +332,7 @@
          .rd_error       (rd_error),
          .fmt_error      (fmt_error),
          .starve_cycles  (starve_cycles),
-+        .starve_any     (starve_any),
-+        .pack_step      (pack_step),
++        .starve_tile    (part_sts_starve_tile),
          .wr_done        (wr_done),
          .wr_error       (wr_error)
      );
-@@ -396,6 +402,7 @@
-     wire [2:0]      fifo_count;
-     wire            walk_done;
-     wire            pack_idle;
-+    wire            pack_step;
- 
-     wse_pack u_pack (
-         .clk             (wr_clk),
-@@ -431,7 +438,8 @@
-         .rec_close_slot  (rec_close_slot),
-         .rec_close_beats (rec_close_beats),
-         .walk_done       (walk_done),
--        .pack_idle       (pack_idle)
-+        .pack_idle       (pack_idle),
-+        .pack_step       (pack_step)
-     );
- 
-     wse_wcb u_wcb (

@@ -147,6 +147,10 @@ proc eco_resolve {reference} {
     if {$net eq "NULL"} {
         error "eco: $reference is on no net"
     }
+    # Take a block's pin where it lies, since the block's centre can be far from it
+    if {[[[$iterm getInst] getMaster] isBlock]} {
+        return [list $net [list [lrange [$iterm getAvgXY] 1 2]]]
+    }
     return [list $net [list [inst_center [$iterm getInst]]]]
 }
 

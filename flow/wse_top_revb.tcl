@@ -16,37 +16,43 @@ for {set bit 0} {$bit < 16} {incr bit} {
 }
 
 # Starve flag
-# The flag's logic is kept beside the status registers. The packer's step and the read port's buffer lie
-# about 230 um away in the same column, so each long net is carried by two buffers, which keeps the slew of
-# the weak register outputs and x1 gates within the limit.
+# The flag's logic is kept beside the status registers. The partitions' mid-tile starve outputs are joined
+# beside their port bands, which meet in the middle of the column, and the joined net and the read port's
+# buffer are each carried to the status logic by two buffers, which keeps the slew of the x1 gates within
+# the limit.
 eco_change starve_flag
 set status u_ctrl.u_status
 set start_request_sync reg:u_ctrl.u_start_sync.stage2\[0\]/QN
 set synced_sync reg:$status.u_acknowledge_sync.stage2\[1\]/QN
 set port_buffer [eco_port_buffer apb_prdata\[8\]]
 
-# Bring the packer's step to the status logic
-eco_gate bufx2 step_near [list A reg:u_pack.rate_valid/QN Y new:step_near]
-eco_gate bufx2 step_far [list A new:step_near Y new:step_n] [list new:step_near $start_request_sync]
+# Bring the partitions' pins onto nets
+# Revision A leaves the pins unloaded, so the router may have left them off any net.
+foreach index {0 1 2 3} {
+    set iterm [eco_find_iterm cell:u_part$index/sts_starve_tile]
+    if {[$iterm getNet] eq "NULL"} {
+        eco_connect $iterm [lindex [eco_resolve new:starve_tile_$index] 0]
+    }
+}
 
-# Note the job's first block at the packer
-# output_begun clears on the synchronized start request and sets on the packer's rate step.
-eco_gate nand2x1 begun_set [list A new:step_n B new:begun_n Y new:begun_set] [list $start_request_sync]
-eco_gate ao22x1 begun_next [list A1 $start_request_sync A2 new:begun_set Y new:begun_next]
-eco_gate flop_clk $status.output_begun [list D new:begun_next QN new:begun_n]
+# Join the four partitions' outputs
+eco_gate nor2x1 tile_south [list A cell:u_part0/sts_starve_tile B cell:u_part1/sts_starve_tile Y new:tile_south]
+eco_gate nor2x1 tile_north [list A cell:u_part2/sts_starve_tile B cell:u_part3/sts_starve_tile Y new:tile_north]
+eco_gate nand2x1 tile_any [list A new:tile_south B new:tile_north Y new:tile_any]
+eco_gate bufx2 tile_near [list A new:tile_any Y new:tile_near] [list new:tile_any new:tile_any $start_request_sync]
+eco_gate bufx2 tile_far [list A new:tile_near Y new:tile_far] [list new:tile_near $start_request_sync]
 
-# Set the flag on a starve after the first block
+# Set the flag on a starve in the middle of a tile
 # starved clears on the clk reset, while the pclk side is not synced and on the synchronized start request.
 eco_gate nor2x1 reset_synced [list A reg:u_rst_sync.stage2/QN B $synced_sync Y new:reset_synced]
 eco_gate nand2x1 starve_clear [list A new:reset_synced B $start_request_sync Y new:starve_clear]
-eco_gate ao22x1 starve_quiet [list A1 new:starved_n A2 reg:u_dispatch.starving/QN B1 new:starved_n B2 new:begun_n \
-    Y new:starve_quiet]
+eco_gate invx2 starved_copy [list A new:starved_n Y new:starved] [list $start_request_sync]
+eco_gate nor2x1 starve_quiet [list A new:starved B new:tile_far Y new:starve_quiet]
 eco_gate nor2x1 starved_next [list A new:starve_clear B new:starve_quiet Y new:starved_next]
 eco_gate flop_clk $status.starved [list D new:starved_next QN new:starved_n]
 
 # Synchronize it to pclk
 # Each stage holds the RTL's polarity, so each takes an inverter on the QN ahead of it.
-eco_gate invx2 starved_copy [list A new:starved_n Y new:starved]
 eco_gate flop_pclk $status.u_starved_sync.stage1 [list D new:starved QN new:starved_sync1_n]
 eco_gate invx2 starved_sync1_copy [list A new:starved_sync1_n Y new:starved_sync1]
 eco_gate flop_pclk $status.u_starved_sync.stage2 [list D new:starved_sync1 QN new:starved_sync_n]

@@ -63,6 +63,7 @@ module wse_brick #(
     // status
     output reg                 job_active,
     output wire                starve,
+    output wire                starve_tile,
     output wire                count_error
 );
 
@@ -958,9 +959,15 @@ module wse_brick #(
     end
 
     // Flag a starve when the next plane of a begun group waits for its data
+    // The plane check is taken before its register, which is forced low in the cycle after each sweep start
+    // and would flag a wait at a plane whose data are held.
+    wire planes_held = (loaded_ahead > reach) & (aux_ahead != 8'd0);
     wire group_begun = (read_z != 12'd0) | (load_plane != read_plane) | load_started;
-    wire waiting = job_active & plane_start & ~data_ready & group_begun & ~(input_done & (read_plane == loaded_planes));
+    wire waiting = job_active & plane_start & ~planes_held & group_begun & ~(input_done & (read_plane == loaded_planes));
 
     assign starve = waiting & ~feed_valid;
+
+    // Mark a starve after the tile's first plane has been computed
+    assign starve_tile = starve & (read_z != 12'd0);
 
 endmodule

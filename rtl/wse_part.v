@@ -45,6 +45,7 @@ module wse_part #(
 
     output reg          sts_busy,
     output reg          sts_starve,
+    output reg          sts_starve_tile,
     output reg          sts_error
 );
 
@@ -230,6 +231,7 @@ module wse_part #(
     wire [LANES*16-1:0]  feed_prev;
     wire [LANES*16-1:0]  feed_vel;
     wire                 starve;
+    wire                 starve_tile;
     wire                 count_error;
 
     wse_brick #(
@@ -284,6 +286,7 @@ module wse_part #(
         .feed_vel       (feed_vel),
         .job_active     (job_active),
         .starve         (starve),
+        .starve_tile    (starve_tile),
         .count_error    (count_error)
     );
 
@@ -475,6 +478,7 @@ module wse_part #(
             overflow_seen <= 1'b0;
             sts_busy <= 1'b0;
             sts_starve <= 1'b0;
+            sts_starve_tile <= 1'b0;
             sts_error <= 1'b0;
         end else begin
             if (start_q) begin
@@ -484,6 +488,7 @@ module wse_part #(
             end
             sts_busy <= start_q | job_active | ~encoder_idle | out_valid;
             sts_starve <= starve;
+            sts_starve_tile <= starve_tile;
             sts_error <= (overflow_seen | count_error) & ~start_q;
         end
     end

@@ -175,6 +175,7 @@ module wse_top (
     wire [3:0]      part_sts_busy;
     wire [3:0]      part_sts_starve;
     /* verilator lint_off UNUSEDSIGNAL */
+    wire [3:0]      part_sts_starve_tile;
     wire [3:0]      part_sts_error;
     wire [4*4-1:0]  part_scan_out;
     /* verilator lint_on UNUSEDSIGNAL */
@@ -555,6 +556,7 @@ module wse_top (
         .cfg_coef4      (cfg_coef4),
         .sts_busy       (part_sts_busy[0]),
         .sts_starve     (part_sts_starve[0]),
+        .sts_starve_tile (part_sts_starve_tile[0]),
         .sts_error      (part_sts_error[0])
     );
 
@@ -597,6 +599,7 @@ module wse_top (
         .cfg_coef4      (cfg_coef4),
         .sts_busy       (part_sts_busy[1]),
         .sts_starve     (part_sts_starve[1]),
+        .sts_starve_tile (part_sts_starve_tile[1]),
         .sts_error      (part_sts_error[1])
     );
 
@@ -639,6 +642,7 @@ module wse_top (
         .cfg_coef4      (cfg_coef4),
         .sts_busy       (part_sts_busy[2]),
         .sts_starve     (part_sts_starve[2]),
+        .sts_starve_tile (part_sts_starve_tile[2]),
         .sts_error      (part_sts_error[2])
     );
 
@@ -681,6 +685,7 @@ module wse_top (
         .cfg_coef4      (cfg_coef4),
         .sts_busy       (part_sts_busy[3]),
         .sts_starve     (part_sts_starve[3]),
+        .sts_starve_tile (part_sts_starve_tile[3]),
         .sts_error      (part_sts_error[3])
     );
 

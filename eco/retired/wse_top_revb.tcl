@@ -1,0 +1,73 @@
+# Revision B of the top
+
+# Exponent floor at the packer
+# A block of need 0 is masked whole, so every round_mask bit takes its old next value ANDed with a nonzero
+# need. The need registers are read from their QN.
+eco_change exponent_floor
+set need u_pack.rate_need
+eco_gate nand2x1 need_low [list A reg:$need\[0\]/QN B reg:$need\[1\]/QN Y new:need_low]
+eco_gate nand2x1 need_middle [list A reg:$need\[2\]/QN B reg:$need\[3\]/QN Y new:need_middle]
+eco_gate nor2x1 need_low_zero [list A new:need_low B new:need_middle Y new:need_low_zero]
+eco_gate nand2x1 need_nonzero [list A new:need_low_zero B reg:$need\[4\]/QN Y new:need_nonzero]
+for {set bit 0} {$bit < 16} {incr bit} {
+    set mask u_pack.round_mask\[$bit\]
+    eco_gate ao22x1 mask_$bit [list A1 reg:$mask/D A2 new:need_nonzero Y new:mask_$bit]
+    eco_move reg:$mask/D new:mask_$bit
+}
+
+# Starve flag
+# The flag's logic is kept beside the status registers. The packer's step and the read port's buffer lie
+# about 230 um away in the same column, so each long net is carried by two buffers, which keeps the slew of
+# the weak register outputs and x1 gates within the limit.
+eco_change starve_flag
+set status u_ctrl.u_status
+set start_request_sync reg:u_ctrl.u_start_sync.stage2\[0\]/QN
+set synced_sync reg:$status.u_acknowledge_sync.stage2\[1\]/QN
+set port_buffer [eco_port_buffer apb_prdata\[8\]]
+
+# Bring the packer's step to the status logic
+eco_gate bufx2 step_near [list A reg:u_pack.rate_valid/QN Y new:step_near]
+eco_gate bufx2 step_far [list A new:step_near Y new:step_n] [list new:step_near $start_request_sync]
+
+# Note the job's first block at the packer
+# output_begun clears on the synchronized start request and sets on the packer's rate step.
+eco_gate nand2x1 begun_set [list A new:step_n B new:begun_n Y new:begun_set] [list $start_request_sync]
+eco_gate ao22x1 begun_next [list A1 $start_request_sync A2 new:begun_set Y new:begun_next]
+eco_gate flop_clk $status.output_begun [list D new:begun_next QN new:begun_n]
+
+# Set the flag on a starve after the first block
+# starved clears on the clk reset, while the pclk side is not synced and on the synchronized start request.
+eco_gate nor2x1 reset_synced [list A reg:u_rst_sync.stage2/QN B $synced_sync Y new:reset_synced]
+eco_gate nand2x1 starve_clear [list A new:reset_synced B $start_request_sync Y new:starve_clear]
+eco_gate ao22x1 starve_quiet [list A1 new:starved_n A2 reg:u_dispatch.starving/QN B1 new:starved_n B2 new:begun_n \
+    Y new:starve_quiet]
+eco_gate nor2x1 starved_next [list A new:starve_clear B new:starve_quiet Y new:starved_next]
+eco_gate flop_clk $status.starved [list D new:starved_next QN new:starved_n]
+
+# Synchronize it to pclk
+# Each stage holds the RTL's polarity, so each takes an inverter on the QN ahead of it.
+eco_gate invx2 starved_copy [list A new:starved_n Y new:starved]
+eco_gate flop_pclk $status.u_starved_sync.stage1 [list D new:starved QN new:starved_sync1_n]
+eco_gate invx2 starved_sync1_copy [list A new:starved_sync1_n Y new:starved_sync1]
+eco_gate flop_pclk $status.u_starved_sync.stage2 [list D new:starved_sync1 QN new:starved_sync_n]
+
+# Merge STATUS.STARVED after the read register
+# The bit is read from the registered index and PSLVERR of the access, while synced and with no start in
+# flight, and ORed into the port's bit 8 ahead of its buffer.
+eco_gate nor2x1 read_synced [list A new:starved_sync_n B reg:$status.synced/QN Y new:read_synced]
+eco_gate nand2x1 index_middle [list A reg:u_ctrl.write_index\[1\]/QN B reg:u_ctrl.write_index\[2\]/QN \
+    Y new:index_middle]
+eco_gate nand2x1 index_high [list A reg:u_ctrl.write_index\[3\]/QN B reg:u_ctrl.write_index\[4\]/QN \
+    Y new:index_high]
+eco_gate nand2x1 start_busy [list A reg:u_ctrl.start_request/QN B reg:u_ctrl.u_start_ack_sync.stage2/QN \
+    Y new:start_busy]
+eco_gate nor2x1 index_upper_zero [list A new:index_middle B new:index_high Y new:index_upper_zero]
+eco_gate nor2x1 idle_index [list A new:start_busy B reg:u_ctrl.write_index\[0\]/QN Y new:idle_index]
+eco_gate nand2x1 read_clear [list A reg:u_ctrl.apb_pslverr/QN B new:read_synced Y new:read_clear]
+eco_gate nand2x1 read_other [list A new:index_upper_zero B new:idle_index Y new:read_other]
+eco_gate nor2x1 starved_read [list A new:read_clear B new:read_other Y new:starved_read]
+eco_gate bufx2 read_near [list A new:starved_read Y new:read_near]
+eco_gate bufx2 read_far [list A new:read_near Y new:read_far] [list new:read_near $port_buffer]
+eco_gate ao22x1 read_merge [list A1 $port_buffer A2 $port_buffer B1 new:read_far B2 new:read_far Y new:prdata_8] \
+    [list $port_buffer]
+eco_move $port_buffer new:prdata_8
