@@ -15,7 +15,7 @@ CTS_ROOT_BUFFER      = BUFx12f_ASAP7_75t_L
 CTS_BUFFERS          = BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L
 CTS_CLUSTER_SIZE     = 20
 CTS_CLUSTER_DIAMETER = 40
-SETUP_MARGIN         = 10
+SETUP_MARGIN        := $(call level_default,SETUP_MARGIN,10)
 HOLD_MARGIN         := $(call level_default,HOLD_MARGIN,10)
 # Partition clock taps
 # Each partition is fed from a buffer beside its clock pin, and the top's tree waits behind a chain of

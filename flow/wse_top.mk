@@ -67,6 +67,13 @@ SLEW_MARGIN            = 30
 MODE_PORTS             = scan_en test_mode
 ROUTE_ECO              = 1
 
+# Setup repair
+# The AXI port budgets count from the register nearest the mean clock arrival, and which register that is
+# moves between timing sessions and with revision B's change. The common clock path that it shares with a
+# port's register moved the W data outputs' slack by 20 ps between the flow's session and an SS session,
+# from +14 to -6 ps, so the top repairs setup with 40 ps in hand.
+SETUP_MARGIN      = 40
+
 # Hold repair
 HOLD_PADDING      = 0
 

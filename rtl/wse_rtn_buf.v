@@ -157,8 +157,8 @@ module wse_rtn_buf #(
     reg          bank_ce [0:1];
     reg          bank_we [0:1];
     reg  [7:0]   bank_addr [0:1];
-    reg  [255:0] bank_wdata_inverted;
-    wire [255:0] bank_wdata = ~bank_wdata_inverted;
+    reg  [255:0] bank0_wdata_inverted;
+    reg  [255:0] bank1_wdata_inverted;
     wire         wdata_clk;
     integer      bank;
     integer      port;
@@ -201,8 +201,12 @@ module wse_rtn_buf #(
         .gated_clk   (wdata_clk)
     );
 
+    // Keep a copy beside each bank
+    // The banks stand at opposite ends of the column, and one register between them left too little of
+    // the cycle for the wire to the far bank.
     always @(posedge wdata_clk) begin
-        bank_wdata_inverted <= ~write_data;
+        bank0_wdata_inverted <= ~write_data;
+        bank1_wdata_inverted <= ~write_data;
     end
 
     // Entry flags and counts. Ring 0's flags are set a cycle after the
@@ -359,7 +363,7 @@ module wse_rtn_buf #(
         .ce    (bank_ce[0]),
         .we    (bank_we[0]),
         .addr  (bank_addr[0]),
-        .wdata (bank_wdata),
+        .wdata (~bank0_wdata_inverted),
         .rdata (bank0_out)
     );
 
@@ -370,7 +374,7 @@ module wse_rtn_buf #(
         .ce    (bank_ce[1]),
         .we    (bank_we[1]),
         .addr  (bank_addr[1]),
-        .wdata (bank_wdata),
+        .wdata (~bank1_wdata_inverted),
         .rdata (bank1_out)
     );
 
