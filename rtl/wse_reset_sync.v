@@ -13,9 +13,10 @@ module wse_reset_sync #(
 
     reg             stage1;
     reg             stage2;
+    reg             port_gate;
     reg [DEPTH-1:0] history;
 
-    // Capture the pin in the first stage only
+    // Capture the pin in the first stage
     // The first flop clears at once, so a pulse shorter than a clock period
     // still resets. The second flop changes only on clock edges, because the
     // registers behind it take the reset synchronously and must never see
@@ -53,10 +54,20 @@ module wse_reset_sync #(
 
     // Hold the reset released in test mode
     // Scan then shifts through every register, and the pin reaches nothing
-    // but the first stage in any mode.
+    // but the first stage and the port gate in any mode.
     assign rst_n_out = stage2 | test_mode;
 
     // Close the ports from the pin's fall until the logic has left reset
-    assign port_open = (stage1 & stage2) | test_mode;
+    // A flop of its own remembers a pulse that no edge sees, because the first stage may feed nothing but the
+    // second. It can go metastable only at an edge where the pin rises, and the second stage is low then.
+    always @(posedge clk or negedge rst_n_in) begin
+        if (!rst_n_in) begin
+            port_gate <= 1'b0;
+        end else begin
+            port_gate <= 1'b1;
+        end
+    end
+
+    assign port_open = (port_gate & stage2) | test_mode;
 
 endmodule

@@ -48,7 +48,7 @@ reason = "scan flops are swapped in and stitched after the floorplan, so the RTL
 scheme = "reset"
 from = ["rst_n", "presetn"]
 modes = ["func"]
-reason = "each pin clears only the first stage of its own synchronizer, whose second stage changes on clock edges alone and resets the domain synchronously, and the first stage also closes the ports, which are outputs and load no register"
+reason = "each pin clears the first stage of its own synchronizer, whose second stage changes on clock edges alone and resets the domain synchronously, and a port gate flop beside it, which with the second stage closes the output ports and loads no register"
 
 # Start and status handshakes
 [[crossing]]

@@ -1,9 +1,12 @@
 // Reset synchronizer whose output never asserts
-module wse_reset_sync (
+module wse_reset_sync #(
+    parameter HOLD_CYCLES = 1
+) (
     input  wire clk,
     input  wire rst_n_in,
     input  wire test_mode,
-    output wire rst_n_out
+    output wire rst_n_out,
+    output wire port_open
 );
 
     reg stage1;
@@ -16,5 +19,6 @@ module wse_reset_sync (
     end
 
     assign rst_n_out = test_mode ? rst_n_in : stage2;
+    assign port_open = rst_n_out;
 
 endmodule
