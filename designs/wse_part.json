@@ -45,12 +45,14 @@
     "plusargs": [
       "+test=workload",
       "+case=walk +seed=1",
-      "+case=deep +seed=2",
+      "+case=deep +seed=2 +stall_token=960",
       "+case=ring +seed=3",
       "+case=full +seed=4 +gap_pct=40 +credit_delay_max=40",
       "+case=digits +seed=6",
       "+case=signs +seed=7 +gap_pct=0 +credit_delay_max=0",
-      "+test=errors +case=full +seed=5"
+      "+test=errors +case=full +seed=5",
+      "+test=paused +case=ring +seed=9",
+      "+case=flat +seed=10"
     ]
   },
   "spec": "doc/plan.rst",

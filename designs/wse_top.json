@@ -77,6 +77,7 @@
       "tests/cases/coefs_2x2",
       "tests/cases/errors",
       "tests/cases/lane_carry",
+      "tests/cases/late_tile",
       "tests/cases/prev_slot",
       "tests/cases/rate_burst",
       "tests/cases/rd_tables",
@@ -97,9 +98,9 @@
       "+test=width16",
       "+test=errors",
       "+test=wr_error",
-      "+test=reset_clk",
-      "+test=reset_apb",
-      "+test=status",
+      "+test=reset_clk,reset_short",
+      "+test=reset_apb,handshake",
+      "+test=status,first_plane",
       "+test=stalls +seed=7",
       "+test=decerr"
     ]

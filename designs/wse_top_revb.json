@@ -83,6 +83,8 @@
       "tests/cases/revb/floor",
       "tests/cases/revb/group",
       "tests/cases/revb/lane_carry",
+      "tests/cases/revb/late_tile",
+      "tests/cases/revb/one_plane",
       "tests/cases/revb/prev_slot",
       "tests/cases/revb/rate_burst",
       "tests/cases/revb/rd_tables",
@@ -103,9 +105,9 @@
       "+test=width16",
       "+test=errors",
       "+test=wr_error",
-      "+test=reset_clk",
-      "+test=reset_apb",
-      "+test=status,starve",
+      "+test=reset_clk,reset_short",
+      "+test=reset_apb,handshake",
+      "+test=status,starve,first_plane",
       "+test=stalls +seed=7",
       "+test=decerr"
     ]

@@ -170,12 +170,20 @@ def case_lane_carry(scale_raise=0):
     return case
 
 
+def case_late_tile():
+    # Three tiles of one plane, so that tile (2, 0) is alone in the second group. The testbench answers
+    # its reads late, so partition 0 waits long for the first plane of its second tile.
+    return gen_cases.small_case("late_tile", 1401, 3, 1, 1, scale=140, vel_scale=127, budget=64,
+                                image_base=0x0780_0000, odd_fraction=0.0)
+
+
 CASES = {
     "coefs_2x2": case_coefs_2x2,
     "rd_tables": case_rd_tables,
     "rate_burst": case_rate_burst,
     "prev_slot": case_prev_slot,
     "lane_carry": case_lane_carry,
+    "late_tile": case_late_tile,
 }
 
 

@@ -279,6 +279,14 @@ def case_signs():
                     coefficients=coefficients, amplitude=500, velocity=(0.03, 0.2))
 
 
+def case_flat():
+    # one plane in each of four tiles, so that every wait is for a tile's first plane
+    rng = random.Random(881)
+    return PartCase("flat", 882, 1, 4, 4, 1, scale=170, vel_scale=124,
+                    coefficients=random_coefficients(rng), amplitude=2000,
+                    velocity=(0.1, 0.4))
+
+
 def case_load():
     # the size, scales and coefficients of the engine's workload, two groups computed
     return PartCase("load", 872, 0, 4, 2, 16, scale=140, vel_scale=128,
@@ -294,6 +302,7 @@ CASES = {
     "full": case_full,
     "digits": case_digits,
     "signs": case_signs,
+    "flat": case_flat,
 }
 
 

@@ -43,7 +43,7 @@ Cases of the top
 ----------------
 
 Every case of revision A's top-level testbench is here with revision B's
-output, and three more. Three of revision A's cases would be flushed whole at
+output, and four more. Three of revision A's cases would be flushed whole at
 their own scales, which would leave nothing of what they are for (full-width
 blocks, the lanes' carries, and the write traffic of the runs with stalls and
 resets). They are written with the field scale raised, which moves their
@@ -59,6 +59,8 @@ floor       one tile whose output blocks lie on both sides of the floor,
 group       one group of four tiles, for the starve flag's jobs
 deep        two tiles of 130 planes in one group, so that the plane counts
             of partitions 0 and 1 pass 128
+one_plane   two groups of four tiles of one plane, every input block at
+            width 0, for the starve flag's jobs
 =========== ================================================================
 
 Output blocks by exponent, with the blocks that revision A would have stored
@@ -124,6 +126,32 @@ def case_deep():
     return case
 
 
+def case_one_plane():
+    # Store every block at width 0, so that reads are short and every wait of the lanes is for a tile's
+    # first plane.
+    case = gen_cases.Case("one_plane", 1701, 4, 2, 1, scale=140, vel_scale=127, budget=0,
+                          image_base=0x0700_0000)
+    settings = case.settings
+    rng = random.Random(1702)
+    current = gen_cases.pulse_field(rng, settings, pulses=3, amplitude=3000, sigma=5.0,
+                                    wavenumber=0.5, noise=200)
+    rng = random.Random(1702)
+    previous = gen_cases.pulse_field(rng, settings, pulses=3, amplitude=3000, sigma=5.0,
+                                     wavenumber=0.5, phase=0.3, noise=200)
+    velocity = gen_cases.velocity_field(settings, 0.1, 0.2)
+    case.records = {
+        "cur": gen_cases.encode_field(settings, settings.cur_base, current, settings.scale, 0,
+                                      case.rng),
+        "prev": gen_cases.encode_field(settings, settings.prev_base, previous, settings.scale, 0,
+                                       case.rng),
+        "vel": gen_cases.encode_field(settings, settings.vel_base, velocity, settings.vel_scale, 0,
+                                      case.rng),
+    }
+    for records in case.records.values():
+        gen_cases.write_records(case.image, settings, records)
+    return case
+
+
 def part_case_floor():
     # Put the scale 6 above the floor, so that most output exponents lie within 2 of it.
     return gen_part_cases.PartCase("floor", 1502, 1, 2, 1, 6, scale=134, vel_scale=128,
@@ -137,6 +165,7 @@ CASES.update({
     "floor": case_floor,
     "group": case_group,
     "deep": case_deep,
+    "one_plane": case_one_plane,
 })
 
 # Raise the scales of the cases that the floor would flush whole

@@ -19,7 +19,8 @@ module wse_apb_host (
   localparam int MAX_WAITS = 16;
 
   // The logic leaves reset two cycles after presetn rises, and a registered
-  // response then needs one more edge, so the third edge is the last that may wait.
+  // response then needs one more edge, so pready stays low at the first three
+  // edges after any pulse, and the third edge is the last that may wait.
   localparam int LAST_WAIT_EDGE = 3;
 
   int     errors;
@@ -62,7 +63,7 @@ module wse_apb_host (
   always @(posedge presetn)
     release_time = $realtime;
 
-  // Check the completer in reset and in the two cycles after it
+  // Check the completer in reset and at the three edges after it
   always @(posedge pclk) begin
     int after;
     if (last_edge >= 0.0)
@@ -76,7 +77,7 @@ module wse_apb_host (
       if (irq !== 1'b0)
         fail("irq not low while presetn is low");
     end
-    if (presetn && after >= 1 && after <= 2 && apb_pready !== 1'b0)
+    if (presetn && after >= 1 && after <= LAST_WAIT_EDGE && apb_pready !== 1'b0)
       fail($sformatf("pready high at pclk edge %0d after presetn rose", after));
   end
 

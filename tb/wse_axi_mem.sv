@@ -79,6 +79,10 @@ module wse_axi_mem
   bit interleave = 1'b1;
   logic [1:0] error_response = SLVERR;
 
+  // One late record: the data beats of its current-field record, and its previous-field and velocity records
+  int late_record = -1;
+  int late_cycles = 0;
+
   // Statistics
   longint cycle;
   int     errors;
@@ -93,6 +97,8 @@ module wse_axi_mem
   longint last_write_cycle;
   longint last_response_cycle;
   longint first_read_cycle;
+  longint late_last_cycle;
+  longint late_write_cycle;
   longint traffic_hash;
   longint group_first_write [];
   int     table_writes [];
@@ -106,6 +112,7 @@ module wse_axi_mem
     int          len;
     int          beat;
     longint      due;
+    bit          late;
   } read_burst_t;
 
   typedef struct {
@@ -134,6 +141,8 @@ module wse_axi_mem
   response_t    response_queue [$];
   int           write_beat_index;
   int           edges_after_release;
+  int           edges_in_reset;
+  int           request_edges;
   int           aw_accepted;
   int           w_finished;
   int           read_slot;
@@ -284,6 +293,7 @@ module wse_axi_mem
     r_gap_pct = r_gap;
     b_gap_pct = b_gap;
     interleave = mix;
+    late_record = -1;
 
     // Let a run override the test's choice
     void'($value$plusargs("interleave=%d", interleave));
@@ -302,6 +312,8 @@ module wse_axi_mem
     last_write_cycle = -1;
     last_response_cycle = -1;
     first_read_cycle = -1;
+    late_last_cycle = -1;
+    late_write_cycle = -1;
     traffic_hash = 0;
     for (int i = 0; i < 4; i++)
       read_beats_by_id[i] = 0;
@@ -402,6 +414,12 @@ module wse_axi_mem
     traffic_hash = traffic_hash * 1000003 + (cycle - first_read_cycle) * 8 + channel;
   endfunction
 
+  function automatic bit late_read(int field, logic [31:0] addr);
+    if (late_record < 0 || !in_field(field, addr) || (addr - field_base[field]) / 2048 != late_record)
+      return 1'b0;
+    return field != 0 || addr[10:5] != 0;
+  endfunction
+
   function automatic void accept_read();
     read_burst_t request;
     int field;
@@ -419,6 +437,9 @@ module wse_axi_mem
     request.len = axi_arlen;
     request.beat = 0;
     request.due = cycle + read_latency_min + $urandom_range(read_latency_max - read_latency_min);
+    request.late = late_read(field, axi_araddr);
+    if (request.late)
+      request.due = cycle + late_cycles;
     read_queue.push_back(request);
     read_bursts++;
     if (first_read_cycle < 0)
@@ -578,14 +599,22 @@ module wse_axi_mem
       fail($sformatf("W strobes 0x%08h, not the tied all ones", axi_wstrb));
   endfunction
 
+  // Edges after rst_n rises at which every valid and ready must still be low
+  // The synchronized reset lasts three edges at least, so a pulse that fewer
+  // than two edges saw keeps the port closed for longer: three edges after a
+  // pulse that two or more edges saw, four after one edge, five after none.
+  function automatic int quiet_edges();
+    return edges_in_reset >= 2 ? 3 : 5 - edges_in_reset;
+  endfunction
+
   // Check bready and how far W runs ahead of AW
   // W beats may belong to the burst after the one whose address waits on
-  // the port, never to a later one. The third edge after release sets
-  // bready (two for the reset synchronizer, one for its register), so it
-  // must be high at every edge from the fourth on.
+  // the port, never to a later one. bready must be high at every edge after
+  // the quiet ones.
   function automatic void check_write_order();
-    if (edges_after_release >= 4 && axi_bready !== 1'b1)
-      fail($sformatf("bready low at clk edge %0d after rst_n rose", edges_after_release));
+    if (edges_after_release > quiet_edges() && axi_bready !== 1'b1)
+      fail($sformatf("bready low at clk edge %0d after rst_n rose (%0d edges saw it low)", edges_after_release,
+                     edges_in_reset));
     if (axi_wvalid && w_finished > aw_accepted + 1)
       fail($sformatf("W beat of burst %0d offered after only %0d AW handshakes", w_finished + 1, aw_accepted));
   endfunction
@@ -604,6 +633,28 @@ module wse_axi_mem
     w_held_last = axi_wlast;
   endfunction
 
+  // Drop every open transaction, as the manager does in reset
+  function automatic void reset_subordinate();
+    read_queue.delete();
+    read_open = 1'b0;
+    write_queue.delete();
+    beat_queue.delete();
+    response_queue.delete();
+    write_beat_index = 0;
+    clear_record_order();
+    edges_after_release = 0;
+    aw_accepted = 0;
+    w_finished = 0;
+    rvalid_n = 1'b0;
+    bvalid_n = 1'b0;
+    arready_n = 1'b0;
+    awready_n = 1'b0;
+    wready_n = 1'b0;
+    ar_held = 1'b0;
+    aw_held = 1'b0;
+    w_held = 1'b0;
+  endfunction
+
   initial begin
     cycle = 0;
     errors = 0;
@@ -614,6 +665,8 @@ module wse_axi_mem
     write_error_count = 0;
     write_beat_index = 0;
     edges_after_release = 0;
+    edges_in_reset = 0;
+    request_edges = 0;
     aw_accepted = 0;
     w_finished = 0;
     read_open = 1'b0;
@@ -647,8 +700,19 @@ module wse_axi_mem
   always @(posedge clk)
     cycle <= cycle + 1;
 
-  // Check that every valid and ready falls with the pin, not at the next edge
+  // Reset at the pin's fall, since a short pulse may fall between two edges
+  // Clear the registered outputs as well, so that nothing from before the
+  // pulse is offered at the first edge after it.
   always @(negedge rst_n) begin
+    edges_in_reset = 0;
+    reset_subordinate();
+    arready_q = 1'b0;
+    awready_q = 1'b0;
+    wready_q = 1'b0;
+    rvalid_q = 1'b0;
+    bvalid_q = 1'b0;
+
+    // Check that every valid and ready falls with the pin, not at the next edge
     #0.01;
     if (cycle >= 4 && (axi_arvalid || axi_awvalid || axi_wvalid || axi_rready || axi_bready))
       fail($sformatf("valid or ready still high after rst_n fell (ar %0d aw %0d w %0d r %0d b %0d)",
@@ -680,31 +744,20 @@ module wse_axi_mem
       if (cycle >= 4 && (axi_arvalid || axi_awvalid || axi_wvalid || axi_rready || axi_bready))
         fail($sformatf("valid or ready high in reset (ar %0d aw %0d w %0d r %0d b %0d)", axi_arvalid,
                        axi_awvalid, axi_wvalid, axi_rready, axi_bready));
-      read_queue.delete();
-      read_open = 1'b0;
-      write_queue.delete();
-      beat_queue.delete();
-      response_queue.delete();
-      write_beat_index = 0;
-      clear_record_order();
-      edges_after_release = 0;
-      aw_accepted = 0;
-      w_finished = 0;
-      rvalid_n = 1'b0;
-      bvalid_n = 1'b0;
-      arready_n = 1'b0;
-      awready_n = 1'b0;
-      wready_n = 1'b0;
-      ar_held = 1'b0;
-      aw_held = 1'b0;
-      w_held = 1'b0;
+      reset_subordinate();
+      if (edges_in_reset < 2)
+        edges_in_reset++;
     end else begin
-      // The logic behind the port leaves reset two edges after rst_n rises
-      if (edges_after_release < 4)
+      // The port stays closed for the quiet edges after rst_n rises
+      if (edges_after_release <= 5)
         edges_after_release++;
-      if (edges_after_release <= 2 && cycle >= 4 &&
+      if (edges_after_release <= quiet_edges() && cycle >= 4 &&
           (axi_arvalid || axi_awvalid || axi_wvalid || axi_rready || axi_bready))
-        fail($sformatf("valid or ready high at clk edge %0d after rst_n rose", edges_after_release));
+        fail($sformatf("valid or ready high at clk edge %0d after rst_n rose, %0d edges saw it low (ar %0d aw %0d w %0d r %0d b %0d)",
+                       edges_after_release, edges_in_reset, axi_arvalid, axi_awvalid, axi_wvalid, axi_rready,
+                       axi_bready));
+      if (axi_arvalid || axi_awvalid || axi_wvalid)
+        request_edges++;
       check_stable();
       check_write_order();
 
@@ -739,6 +792,12 @@ module wse_axi_mem
         note_handshake(3);
         if (rresp_q != OKAY)
           read_error_responses++;
+
+        // Note the last late beat and the last write before it
+        if (read_queue[read_slot].late) begin
+          late_last_cycle = cycle;
+          late_write_cycle = last_write_cycle;
+        end
         read_queue[read_slot].beat++;
         read_open = read_queue[read_slot].beat <= read_queue[read_slot].len;
         if (!read_open)

@@ -7,9 +7,9 @@ module wse_part_tb;
   localparam OUT_MAX = 2048;
   localparam PLANE_TOKENS = 192;
   localparam AUX_PLANE_TOKENS = 72;
+  localparam PLANE_BLOCKS = 36;
   localparam INPUT_CREDITS = 8;
   localparam OUTPUT_CREDITS = 6;
-  localparam STALL_TOKEN = 480;
   localparam STALL_CYCLES = 1200;
   localparam BUSY_TAIL = 4;
   localparam MIN_POINTS_PER_KCYCLE = 1980;
@@ -60,6 +60,7 @@ module wse_part_tb;
   logic [19:0]  cfg_coef [5];
   logic         sts_busy;
   logic         sts_starve;
+  logic         sts_starve_tile;
   logic         sts_error;
   logic [3:0]   scan_out;
 
@@ -104,6 +105,7 @@ module wse_part_tb;
     .cfg_coef4     (cfg_coef[4]),
     .sts_busy      (sts_busy),
     .sts_starve    (sts_starve),
+    .sts_starve_tile (sts_starve_tile),
     .sts_error     (sts_error)
   );
 
@@ -121,6 +123,7 @@ module wse_part_tb;
   real          watchdog_us = 200.0;
   int           gap_pct = 10;
   int           credit_delay_max = 12;
+  int           stall_token = 480;
   logic [31:0]  settings [16];
   logic [287:0] cur_tokens [CUR_MAX];
   logic [287:0] aux_tokens [AUX_MAX];
@@ -151,6 +154,10 @@ module wse_part_tb;
   real          last_out_ns;
   int           starve_cycles;
   int           starve_in_stall;
+  int           starve_tile_cycles;
+  int           starve_tile_in_stall;
+  int           tile_tokens;
+  bit           steady_input;
   int           bad_keep_token = -1;
   logic [3:0]   bad_row;
   logic [3:0]   bad_column;
@@ -233,6 +240,8 @@ module wse_part_tb;
     credit_owed = 0;
     check_outputs = 1'b0;
     job_running = 1'b0;
+    steady_input = 1'b0;
+    tile_tokens = 0;
     bad_keep_token = -1;
     bad_aux_token = -1;
     repeat (4) @(negedge clk);
@@ -253,6 +262,9 @@ module wse_part_tb;
     out_seen = 0;
     starve_cycles = 0;
     starve_in_stall = 0;
+    starve_tile_cycles = 0;
+    starve_tile_in_stall = 0;
+    tile_tokens = 0;
     job_running = 1'b1;
     @(negedge clk);
     cfg_start = 1'b0;
@@ -378,16 +390,56 @@ module wse_part_tb;
         if (sts_busy !== 1'b1)
           fail("sts_starve high while sts_busy is low");
       end
+
+      // Allow a tile starve from the tile's first output token to the first token of its last plane
+      // Tokens are counted here rather than in the output process, so that both see the same cycle.
+      if (sts_starve_tile === 1'b1) begin
+        starve_tile_cycles++;
+        if (cur_stall)
+          starve_tile_in_stall++;
+        if (sts_starve !== 1'b1)
+          fail("sts_starve_tile high while sts_starve is low");
+        if (tile_tokens == 0 || tile_tokens > tile_length() - PLANE_BLOCKS)
+          fail($sformatf("sts_starve_tile high outside a tile's computation, %0d of the tile's %0d tokens out",
+                         tile_tokens, tile_length()));
+      end
+      if (steady_input && sts_starve === 1'b1 && tile_tokens > 0)
+        fail($sformatf("sts_starve high in the middle of a tile whose input never gaps, %0d of %0d tokens out",
+                       tile_tokens, tile_length()));
+      if (out_valid === 1'b1)
+        tile_tokens = tile_tokens + 1 == tile_length() ? 0 : tile_tokens + 1;
+
       if (sts_error !== 1'b0 && !error_allowed)
         fail("sts_error raised in a job without a fault");
       if (busy_expected && sts_busy !== 1'b1)
         fail("sts_busy low before the job's last output token");
       if (!job_running && sts_busy !== 1'b0)
         fail("sts_busy high outside a job");
-      if ($isunknown({cur_credit, aux_credit, out_valid, sts_busy, sts_starve, sts_error}))
+      if ($isunknown({cur_credit, aux_credit, out_valid, sts_busy, sts_starve, sts_starve_tile, sts_error}))
         fail("unknown value on a control output");
     end
   end
+
+  function automatic int tile_length();
+    return PLANE_BLOCKS * settings[SET_NZ];
+  endfunction
+
+  // Tell whether a hold of the current field from the given token on stops the lanes inside a tile
+  // Plane z of a tile needs the current field up to plane z + 4, so the lanes wait four planes before the
+  // held one, and that is the tile's first plane unless the held plane is its sixth or later.
+  function automatic bit hold_in_tile(int token);
+    int plane;
+    int group;
+    int groups_x;
+    int column;
+    int row;
+    plane = token / PLANE_TOKENS;
+    group = plane / settings[SET_NZ];
+    groups_x = (settings[SET_TILES_X] + 1) / 2;
+    column = 2 * (group % groups_x) + settings[SET_PART_INDEX][0];
+    row = 2 * (group / groups_x) + settings[SET_PART_INDEX][1];
+    return plane % settings[SET_NZ] > 4 && column < settings[SET_TILES_X] && row < settings[SET_TILES_Y];
+  endfunction
 
   // Run one job to its end and check everything that it returns
   task automatic run_job(string what, bit stall = 1'b0);
@@ -396,19 +448,28 @@ module wse_part_tb;
     check_outputs = 1'b1;
     cur_limit = cur_count;
     aux_limit = aux_count;
+    steady_input = gap_pct == 0 && !stall;
     repeat (2) @(negedge clk);
     busy_expected = 1'b1;
 
-    // Hold the current field back in the middle of the first group
+    // Hold the current field back
     if (stall) begin
-      wait (cur_sent >= STALL_TOKEN);
+      bit in_tile;
+      string where;
+      in_tile = hold_in_tile(stall_token);
+      where = in_tile ? "inside a tile" : "before a tile's first plane";
+      wait (cur_sent >= stall_token);
       cur_stall = 1'b1;
       repeat (STALL_CYCLES) @(negedge clk);
       cur_stall = 1'b0;
-      note($sformatf("%s: current field held for %0d cycles at token %0d, %0d starve cycles in it", what,
-                     STALL_CYCLES, STALL_TOKEN, starve_in_stall));
+      note($sformatf("%s: current field held for %0d cycles at token %0d, %s, %0d starve cycles in it, %0d in the tile",
+                     what, STALL_CYCLES, stall_token, where, starve_in_stall, starve_tile_in_stall));
       if (starve_in_stall == 0)
         fail("sts_starve never rose while the lanes waited for the current field");
+      if (in_tile && starve_tile_in_stall == 0)
+        fail("sts_starve_tile never rose while the lanes waited inside a tile");
+      if (!in_tile && starve_tile_in_stall != 0)
+        fail("sts_starve_tile rose while the lanes waited for a tile's first planes");
     end
 
     // Wait for the last output token
@@ -437,8 +498,9 @@ module wse_part_tb;
     end
     wait_credits(what);
     job_running = 1'b0;
-    note($sformatf("%s: %0d output tokens in %0d cycles, %0d starve cycles", what, out_seen,
-                   last_out_cycle - start_cycle, starve_cycles));
+    steady_input = 1'b0;
+    note($sformatf("%s: %0d output tokens in %0d cycles, %0d starve cycles, %0d of them inside a tile", what,
+                   out_seen, last_out_cycle - start_cycle, starve_cycles, starve_tile_cycles));
   endtask
 
   // Check that every input credit comes back and every output credit is returned
@@ -633,10 +695,17 @@ module wse_part_tb;
       gap_pct = 0;
       credit_delay_max = 0;
     end
+
+    // Send every input token at once and return output credits late
+    if (test == "paused") begin
+      gap_pct = 0;
+      credit_delay_max = 40;
+    end
     void'($value$plusargs("seed=%d", seed));
     void'($value$plusargs("cases=%s", cases_root));
     void'($value$plusargs("gap_pct=%d", gap_pct));
     void'($value$plusargs("credit_delay_max=%d", credit_delay_max));
+    void'($value$plusargs("stall_token=%d", stall_token));
     void'($urandom(seed));
     busy_expected = 1'b0;
     error_allowed = 1'b0;
@@ -647,6 +716,7 @@ module wse_part_tb;
     case (test)
       "job":      run_job(case_name, 1'b1);
       "workload": test_workload();
+      "paused":   run_job(case_name);
       "errors":   test_errors();
       default:  fail($sformatf("unknown test %s", test));
     endcase

@@ -1228,6 +1228,58 @@ module wse_tb;
     clear_irq();
   endtask
 
+  // Run a job that must leave STARVED clear, and return its STARVE_CYCLES
+  // Pulse rst_n first, because the read side's rings and buffers carry their positions from job to job,
+  // and the cycle counts below hold only from a clean start.
+  task automatic first_plane_job(string name, output logic [31:0] starve_cycles);
+    @(posedge pclk);
+    #0.37;
+    rst_n = 1'b0;
+    repeat (20) @(posedge clk);
+    @(posedge pclk);
+    #0.29;
+    rst_n = 1'b1;
+    starved_expect = 0;
+    repeat (8) @(posedge pclk);
+    starve_job(name, 0, revision_b ? 0 : -1, 1'b1);
+    reg_read(REG_STARVE_CYCLES, starve_cycles);
+    note($sformatf("%s: %0d starve cycles", name, starve_cycles));
+  endtask
+
+  // Tiles of one plane, whose partitions wait only for a tile's first plane
+  // STARVE_CYCLES counts those waits, and STARVED takes none of them.
+  task automatic test_first_plane();
+    logic [31:0] starve_cycles;
+    longint waited;
+
+    // Two groups at the memory's full speed, every input block at width 0
+    // Bursts are returned whole and in order, so that the timing does not depend on the seed.
+    if (revision_b) begin
+      mem.configure(1, 1, 1, 1, 100, 100, 100, 0, 0, 1'b0);
+      first_plane_job("one_plane", starve_cycles);
+      if (starve_cycles == 0)
+        fail("one_plane: no starve cycle counted, though the lanes wait for the first planes");
+    end
+
+    // Answer the reads of tile (2, 0), alone in the second group, 4,000 cycles late
+    // Record 2 is that tile's. Its late tables also hold back the first group's previous-field and
+    // velocity data behind them on their IDs, so the first group waits as well. Partition 0 has finished
+    // the first group by that group's last write, and waits from then on at least until the last late beat.
+    mem.configure(2, 2, 1, 1, 100, 100, 100, 0, 0, 1'b0);
+    mem.late_record = 2;
+    mem.late_cycles = 4000;
+    first_plane_job("late_tile", starve_cycles);
+    if (mem.late_last_cycle < 0 || mem.late_write_cycle < 0) begin
+      fail("late_tile: no late read beat after a write of the first group");
+    end else begin
+      waited = mem.late_last_cycle - mem.late_write_cycle;
+      note($sformatf("late_tile: last late beat %0d cycles after the first group's last write", waited));
+      if (starve_cycles < waited)
+        fail($sformatf("late_tile: STARVE_CYCLES %0d, below the %0d cycles of the wait for the late tile",
+                       starve_cycles, waited));
+    end
+  endtask
+
   // rst_n alone, while idle and mid-job, with STARVED set
   task automatic reset_clk_starved();
     logic [31:0] status;
@@ -1334,6 +1386,463 @@ module wse_tb;
     clear_irq();
   endtask
 
+  // Short resets and the status handshake
+  // pclk_edges counts rising pclk edges, so that a task can count the edges between two events. The
+  // largest counts seen are printed as figures at the end of the run.
+  int           pclk_edges = 0;
+  int           response_edge = -1;
+  int           abort_cycles_max = -1;
+  int           synced_cycles_max = -1;
+  int           done_cycles_max = -1;
+  string        programmed_case = "";
+
+  always @(posedge pclk)
+    pclk_edges++;
+
+  always @(posedge clk)
+    if (rst_n && axi_bvalid === 1'b1 && axi_bready === 1'b1)
+      response_edge = pclk_edges;
+
+  function automatic int larger(int a, int b);
+    return a > b ? a : b;
+  endfunction
+
+  // Pick a value from first to last for step index of a sweep, scattered by the seed
+  function automatic int sweep_pick(int index, int salt, int first, int last);
+    longint hash;
+    hash = (longint'(index) * 7919 + longint'(seed) * 104729 + longint'(salt) * 1299721) & 32'hFFFF_FFFF;
+    hash = ((hash ^ (hash >> 13)) * 32'h9E37_79B1) & 32'hFFFF_FFFF;
+    hash = hash ^ (hash >> 16);
+    return first + int'(hash % (last - first + 1));
+  endfunction
+
+  // Wait for the abort of a job that rst_n dropped
+  // STATUS is read back to back, and a read that starts more than 12 pclk edges after the release must
+  // show BUSY clear. irq follows IRQ.DONE, which the abort sets with BUSY's fall, one edge later, so
+  // the edge before irq rises is the one at which BUSY cleared.
+  task automatic await_abort(int release_edge, string what, output bit idle);
+    logic [31:0] status;
+    logic [31:0] mask;
+    int irq_edge = -1;
+    int polls = 0;
+    bit late = 1'b0;
+    mask = revision_b ? ~ST_STARVED : '1;
+    fork
+      begin
+        while (irq_edge < 0 && pclk_edges - release_edge < 40) begin
+          @(posedge pclk);
+          #0.1;
+          if (irq === 1'b1)
+            irq_edge = pclk_edges - release_edge;
+        end
+      end
+      begin
+        do begin
+          int start_edge;
+          start_edge = pclk_edges - release_edge;
+          starved_expect = -1;
+          reg_read(REG_STATUS, status);
+          polls++;
+          if (status[0] && start_edge >= 12 && !late) begin
+            fail($sformatf("%s: BUSY in a STATUS read that began %0d pclk edges after rst_n rose: %s", what,
+                           start_edge, status_text(status)));
+            late = 1'b1;
+          end
+        end while (status[0] && polls < 24);
+      end
+    join
+    idle = !status[0];
+    if (!idle) begin
+      fail($sformatf("%s: BUSY for good after rst_n, STATUS %s", what, status_text(status)));
+      return;
+    end
+    if ((status & mask) !== (ST_SYNCED | ST_ABORTED))
+      fail($sformatf("%s: STATUS after the abort %s, expected ABORTED and SYNCED", what, status_text(status)));
+    if (irq_edge < 0) begin
+      fail($sformatf("%s: irq not raised by the abort", what));
+    end else begin
+      if (irq_edge - 1 > 12)
+        fail($sformatf("%s: IRQ.DONE set %0d pclk edges after rst_n rose", what, irq_edge - 1));
+      abort_cycles_max = larger(abort_cycles_max, irq_edge - 1);
+    end
+    note($sformatf("%s: abort after %0d STATUS reads, BUSY clear %0d pclk edges after the release", what,
+                   polls, irq_edge - 1));
+  endtask
+
+  // Wait for a job's interrupt, counting the pclk edges from its last write response to DONE
+  task automatic await_done(int slowdown, string what, output bit seen);
+    longint deadline;
+    deadline = mem.cycle + job_limit(slowdown);
+    seen = 1'b0;
+    while (!seen && mem.cycle < deadline) begin
+      @(posedge pclk);
+      #0.1;
+      seen = irq === 1'b1;
+    end
+    if (!seen)
+      fail($sformatf("%s: no interrupt within %0d cycles", what, job_limit(slowdown)));
+    else if (response_edge < 0)
+      fail($sformatf("%s: interrupt before any write response", what));
+    else
+      done_cycles_max = larger(done_cycles_max, pclk_edges - 1 - response_edge);
+  endtask
+
+  // Start a job in the cycle after the abort and check its data
+  task automatic restart_after_abort(string name, string what);
+    real mean_width;
+    bit seen;
+    load_case(name);
+    mem.clear_statistics();
+    response_edge = -1;
+    reg_write(REG_CTRL, CTRL_START | CTRL_IRQ_EN);
+    start_cycle = mem.cycle;
+    if (irq !== 1'b1)
+      fail($sformatf("%s: irq low before the abort's IRQ.DONE was cleared", what));
+    status_check(ST_SYNCED | ST_BUSY, {what, ": STATUS in the cycle after the restart"});
+    reg_check(REG_IRQ, 32'h1, {what, ": IRQ.DONE of the abort"});
+    clear_irq();
+    await_done(1, what, seen);
+    if (seen)
+      finish_job(32'h0, what, mean_width);
+    clear_irq();
+  endtask
+
+  // Pulse rst_n while a read request waits on AR
+  // Most pulses fall and rise between two edges, and every fourth spans one edge. They hold the
+  // first read request of a one-tile job, except every fourth, which holds a request of a four-group
+  // job once it writes, so that write bursts are open as well.
+  task automatic short_clk_pulse(int index, output bit idle);
+    string what;
+    string name;
+    bit mid_job;
+    bit one_edge;
+    int delay_cycles;
+    int width_ps;
+    int offset_ps;
+    int saved_ready;
+    int hold_after;
+    int requests;
+    int release_edge;
+    longint deadline;
+
+    mid_job = index % 4 == 1;
+    one_edge = index % 4 == 3;
+    name = mid_job ? "tiles_3x3" : "tiles_1x1";
+    delay_cycles = sweep_pick(index, 5, 0, 3);
+    if (one_edge) begin
+      offset_ps = sweep_pick(index, 11, 20, 960);
+      width_ps = sweep_pick(index, 7, 1020 - offset_ps, 1980 - offset_ps);
+    end else begin
+      width_ps = index == 0 ? 20 : index == 2 ? 900 : sweep_pick(index, 7, 20, 900);
+      offset_ps = sweep_pick(index, 11, 20, 980 - width_ps);
+    end
+    what = $sformatf("%s, rst_n pulse %0d of %0d ps at %0d ps", name, index, width_ps, offset_ps);
+
+    // Start the job and hold a read request on AR
+    load_case(name);
+    if (name != programmed_case)
+      program_settings();
+    programmed_case = name;
+    saved_ready = mem.ar_ready_pct;
+    if (!mid_job)
+      mem.ar_ready_pct = 0;
+    start_job();
+    deadline = mem.cycle + job_limit(1);
+    if (mid_job) begin
+      hold_after = sweep_pick(index, 17, 4, 40);
+      while (mem.write_beats < hold_after && mem.cycle < deadline)
+        @(posedge clk);
+      mem.ar_ready_pct = 0;
+    end
+    do begin
+      @(posedge clk);
+      #0.1;
+    end while (!(axi_arvalid === 1'b1 && axi_arready === 1'b0) && mem.cycle < deadline);
+    if (axi_arvalid !== 1'b1)
+      fail($sformatf("%s: no read request waited on AR", what));
+    note($sformatf("%s: read request held after %0d read and %0d write beats, pulse %0d cycles later", what,
+                   mem.read_beats, mem.write_beats, delay_cycles));
+
+    // Pulse between two edges, or across one
+    repeat (delay_cycles + 1) @(posedge clk);
+    #(offset_ps / 1000.0);
+    requests = mem.request_edges;
+    rst_n = 1'b0;
+    #(width_ps / 1000.0);
+    rst_n = 1'b1;
+    release_edge = pclk_edges;
+    mem.ar_ready_pct = saved_ready;
+
+    await_abort(release_edge, what, idle);
+    if (mem.request_edges != requests)
+      fail($sformatf("%s: %0d clk edges with a request of the dropped job after the pulse", what,
+                     mem.request_edges - requests));
+    if (idle)
+      restart_after_abort(name, {what, ", next job"});
+  endtask
+
+  // Pulse presetn in the setup phase of a BUDGET write
+  // The write waits out the synchronizer and is refused, because SYNCED is not yet set.
+  task automatic short_apb_pulse(int index);
+    string what;
+    int width_ps;
+    int offset_ps;
+    int release_edge;
+    int waits;
+    int polls = 0;
+    bit error;
+    logic [31:0] status;
+
+    width_ps = index == 0 ? 20 : index == 1 ? 900 : sweep_pick(index, 7, 20, 900);
+    offset_ps = sweep_pick(index, 13, 150, 9970 - width_ps);
+    what = $sformatf("presetn pulse %0d of %0d ps at %0d ps", index, width_ps, offset_ps);
+
+    @(posedge pclk);
+    fork
+      apb.write(REG_BUDGET, 32'h1A5, 4'hF, error);
+      begin
+        #(offset_ps / 1000.0);
+        presetn = 1'b0;
+        #(width_ps / 1000.0);
+        presetn = 1'b1;
+        release_edge = pclk_edges;
+      end
+    join
+    waits = apb.last_waits;
+    starved_expect = 0;
+    if (!error)
+      fail($sformatf("%s: BUDGET write in the setup phase not refused, %0d wait states", what, waits));
+
+    // Wait for SYNCED, then the write must have left no trace but REFUSED
+    do begin
+      reg_read(REG_STATUS, status);
+      polls++;
+      if (!status[7] && status !== (ST_BUSY | ST_REFUSED))
+        fail($sformatf("%s: STATUS before SYNCED %s, expected BUSY and REFUSED", what, status_text(status)));
+    end while (!status[7] && polls < 32);
+    if (!status[7]) begin
+      fail($sformatf("%s: SYNCED not set after %0d reads", what, polls));
+      return;
+    end
+    synced_cycles_max = larger(synced_cycles_max, pclk_edges - release_edge);
+    if (status !== (ST_SYNCED | ST_REFUSED))
+      fail($sformatf("%s: STATUS once synced %s, expected SYNCED and REFUSED", what, status_text(status)));
+    reg_check(REG_BUDGET, 32'h60, {what, ": BUDGET after the refused write"});
+    if (irq !== 1'b0)
+      fail($sformatf("%s: irq high after presetn", what));
+    note($sformatf("%s: write refused after %0d wait states, SYNCED within %0d pclk edges", what, waits,
+                   pclk_edges - release_edge));
+  endtask
+
+  // rst_n and presetn pulses that few or no clock edges see
+  task automatic test_reset_short();
+    bit idle;
+    mem.configure(10, 40, 4, 24, 90, 90, 90, 10, 10, 1'b1);
+    programmed_case = "";
+    for (int i = 0; i < 8; i++) begin
+      short_clk_pulse(i, idle);
+      if (!idle)
+        return;
+    end
+    for (int i = 0; i < 6; i++)
+      short_apb_pulse(i);
+  endtask
+
+  // rst_n early in a one-tile job
+  // The start write completes at a fixed pclk phase, so the delay in clk cycles and the length of the
+  // pulse set the phases of its fall and rise against pclk.
+  task automatic early_clk_reset(int index, bit finish, output bit idle);
+    string what;
+    int delay_cycles;
+    int delay_ps;
+    int width_ps;
+    int release_edge;
+    int requests;
+
+    delay_cycles = 39 + (index * 7 + seed * 13) % 20;
+    delay_ps = sweep_pick(index, 3, 0, 9) * 100;
+    width_ps = sweep_pick(index, 11, 1, 30) * 1000 + sweep_pick(index, 13, 0, 9) * 100;
+    what = $sformatf("rst_n %0d cycles after the start for %0d ps", delay_cycles, width_ps);
+
+    load_case("tiles_1x1");
+    start_job();
+    repeat (delay_cycles) @(posedge clk);
+    #(delay_ps / 1000.0 + 0.02);
+    requests = mem.request_edges;
+    rst_n = 1'b0;
+    #(width_ps / 1000.0);
+    rst_n = 1'b1;
+    release_edge = pclk_edges;
+
+    await_abort(release_edge, what, idle);
+    if (mem.request_edges != requests)
+      fail($sformatf("%s: %0d clk edges with a request of the dropped job after the reset", what,
+                     mem.request_edges - requests));
+    if (!idle)
+      return;
+    if (finish) begin
+      restart_after_abort("tiles_1x1", {what, ", next job"});
+    end else begin
+      reg_check(REG_IRQ, 32'h1, {what, ": IRQ.DONE of the abort"});
+      clear_irq();
+    end
+  endtask
+
+  // rst_n shortly after presetn, in a running job
+  // A job that rst_n drops before SYNCED is not reported, and one dropped after it is reported as
+  // aborted. BUSY must clear within 12 pclk edges of the later of rst_n's release and SYNCED. The next
+  // job starts at once. The last one runs to its end, and the others are dropped by the next step once
+  // they have made read requests, so they need only their addresses, geometry and scale.
+  task automatic presetn_then_clk_reset(int index, bit finish, output bit idle);
+    string what;
+    int run_cycles;
+    int gap_cycles;
+    int width_ps;
+    int presetn_edge = -1;
+    int release_edge = -1;
+    int synced_edge = -1;
+    int polls = 0;
+    bit released = 1'b0;
+    bit late = 1'b0;
+    bit seen;
+    real mean_width;
+    logic [31:0] status;
+    logic [31:0] mask;
+
+    run_cycles = sweep_pick(index, 97, 150, 900);
+    gap_cycles = index % 2 ? sweep_pick(index, 37, 82, 86) : sweep_pick(index, 41, 6, 14);
+    width_ps = sweep_pick(index, 29, 1, 30) * 1000 + sweep_pick(index, 31, 0, 9) * 100;
+    what = $sformatf("presetn, then rst_n %0d cycles later for %0d ps", gap_cycles, width_ps);
+    mask = revision_b ? ~ST_STARVED : '1;
+
+    repeat (run_cycles) @(posedge clk);
+    if (mem.read_bursts == 0)
+      fail($sformatf("%s: the job made no read request in %0d cycles", what, run_cycles));
+    @(posedge pclk);
+    #(sweep_pick(index, 43, 1, 9) + 0.3);
+    fork
+      begin
+        presetn = 1'b0;
+        #25.0;
+        presetn = 1'b1;
+        presetn_edge = pclk_edges;
+        repeat (gap_cycles) @(posedge clk);
+        #0.31;
+        rst_n = 1'b0;
+        #(width_ps / 1000.0);
+        rst_n = 1'b1;
+        release_edge = pclk_edges;
+        released = 1'b1;
+      end
+      begin
+        @(posedge presetn);
+        do begin
+          int start_edge;
+          bit after_release;
+          start_edge = pclk_edges;
+          after_release = released;
+          starved_expect = -1;
+          reg_read(REG_STATUS, status);
+          polls++;
+          if (status[7] && synced_edge < 0) begin
+            synced_edge = pclk_edges;
+            synced_cycles_max = larger(synced_cycles_max, synced_edge - presetn_edge);
+          end
+          if (!status[7] && status !== ST_BUSY)
+            fail($sformatf("%s: STATUS before SYNCED %s, expected the reset value", what, status_text(status)));
+          if (after_release && synced_edge >= 0 && status[0] && !late &&
+              start_edge - larger(release_edge, synced_edge) >= 12) begin
+            fail($sformatf("%s: BUSY in a STATUS read that began %0d pclk edges after rst_n rose and %0d after SYNCED showed",
+                           what, start_edge - release_edge, start_edge - synced_edge));
+            late = 1'b1;
+          end
+          if (after_release && status[7] && !status[0])
+            break;
+        end while (polls < 40);
+      end
+    join
+
+    idle = status[7] && !status[0];
+    if (!idle) begin
+      fail($sformatf("%s: STATUS %s after %0d reads, expected SYNCED without BUSY", what, status_text(status),
+                     polls));
+      return;
+    end
+    if ((status & mask) !== ST_SYNCED && (status & mask) !== (ST_SYNCED | ST_ABORTED))
+      fail($sformatf("%s: STATUS %s, expected SYNCED, with or without ABORTED", what, status_text(status)));
+    reg_check(REG_IRQ, {31'h0, status[5]}, {what, ": IRQ.DONE against ABORTED"});
+    note($sformatf("%s: STATUS %s after %0d reads, SYNCED %0d pclk edges after presetn rose", what,
+                   status_text(status), polls, synced_edge - presetn_edge));
+
+    // Start the next job, whose settings presetn cleared
+    load_case("tiles_1x1");
+    response_edge = -1;
+    if (finish) begin
+      program_settings();
+      start_job();
+      await_done(1, {what, ", next job"}, seen);
+      if (seen)
+        finish_job(32'h0, {what, ", next job"}, mean_width);
+      clear_irq();
+    end else begin
+      for (int i = 0; i <= SET_SCALE; i++)
+        reg_write(REG_CUR_BASE + 12'(4 * i), settings[i]);
+      start_job();
+      status_check(ST_SYNCED | ST_BUSY, {what, ": STATUS in the cycle after the next start"});
+    end
+  endtask
+
+  // rst_n while idle after a job, which changes no register
+  task automatic idle_clk_reset(int index);
+    string what;
+    int width_ps;
+    logic [31:0] status;
+    logic [31:0] mask;
+    width_ps = index % 2 ? sweep_pick(index, 19, 20, 900) : sweep_pick(index, 19, 1, 30) * 1000;
+    what = $sformatf("rst_n for %0d ps while idle", width_ps);
+    mask = revision_b ? ~ST_STARVED : '1;
+
+    @(posedge clk);
+    #(sweep_pick(index, 23, 2, 97) / 100.0);
+    rst_n = 1'b0;
+    #(width_ps / 1000.0);
+    rst_n = 1'b1;
+    repeat (12) begin
+      starved_expect = -1;
+      reg_read(REG_STATUS, status);
+      if ((status & mask) !== (ST_SYNCED | ST_DONE))
+        fail($sformatf("%s: STATUS %s, expected SYNCED and DONE as the job left them", what,
+                       status_text(status)));
+    end
+    reg_check(REG_IRQ, 32'h0, {what, ": IRQ"});
+    if (irq !== 1'b0)
+      fail($sformatf("%s: irq high", what));
+    note($sformatf("%s: STATUS and IRQ unchanged", what));
+  endtask
+
+  // rst_n early in a job at many phases, then rst_n shortly after presetn
+  task automatic test_handshake();
+    bit idle;
+    mem.configure(10, 40, 4, 24, 90, 90, 90, 10, 10, 1'b1);
+    load_case("tiles_1x1");
+    program_settings();
+    for (int i = 0; i < 40; i++) begin
+      early_clk_reset(i, i % 10 == 9, idle);
+      if (!idle)
+        return;
+      if (i % 10 == 9)
+        idle_clk_reset(i / 10);
+    end
+
+    load_case("tiles_1x1");
+    start_job();
+    for (int i = 0; i < 16; i++) begin
+      presetn_then_clk_reset(i, i == 15, idle);
+      if (!idle)
+        return;
+    end
+  endtask
+
   // Split a list of test names at its commas
   function automatic void split_tests(string list, ref string names[$]);
     int first = 0;
@@ -1377,13 +1886,22 @@ module wse_tb;
         "status":    test_status();
         "stalls":    test_stalls();
         "decerr":    test_decerr();
+        "reset_short": test_reset_short();
+        "handshake":   test_handshake();
         "floor":     if (revision_b) test_floor(); else fail("test floor needs a build for revision B");
         "starve":    if (revision_b) test_starve(); else fail("test starve needs a build for revision B");
         "deep":      if (revision_b) run_case("deep"); else fail("test deep needs a build for revision B");
+        "first_plane": test_first_plane();
         default:     fail($sformatf("unknown test %s", names[i]));
       endcase
     end
 
+    if (abort_cycles_max >= 0)
+      $display("FIGURE abort_pclk_cycles %0d", abort_cycles_max);
+    if (synced_cycles_max >= 0)
+      $display("FIGURE synced_pclk_cycles %0d", synced_cycles_max);
+    if (done_cycles_max >= 0)
+      $display("FIGURE done_pclk_cycles %0d", done_cycles_max);
     errors += mem.errors + apb.errors;
     $display("run %s: %0d errors, %0d APB transfers, %0.1f us simulated", test, errors, apb.transfers,
              $realtime / 1.0e3);
