@@ -90,9 +90,19 @@ set needed [expr {($cell_area + $memory_area) / $utilization}]
 set column [expr {($needed + 4 * $part_width * $part_height) / $core_height - 2 * $part_width}]
 set least_column [expr {$memory_width + 2 * $halo + $::env(MEMORY_STRIP)}]
 set column [expr {$site_width * ceil(max($column, $least_column) / $site_width)}]
+
+# Keep the die within its area limit
+# Rounding the column up to whole sites can take the die a few square microns over the limit, and the
+# utilization then rises by a few hundredths of a percent instead.
+set margin $::env(CORE_MARGIN)
+set widest_core [expr {$::env(DIE_AREA_LIMIT) / ($core_height + 2 * $margin) - 2 * $margin}]
+set widest_column [expr {$site_width * floor(($widest_core - 2 * $part_width) / $site_width)}]
+if {$column > $widest_column && $widest_column >= $least_column} {
+    puts [format "floorplan: column held to %.3f um from %.3f um by the die area limit" $widest_column $column]
+    set column $widest_column
+}
 set core_width [expr {2 * $part_width + $column}]
 
-set margin $::env(CORE_MARGIN)
 set die_width [expr {$core_width + 2 * $margin}]
 set die_height [expr {$core_height + 2 * $margin}]
 initialize_floorplan -site asap7sc7p5t \
