@@ -62,7 +62,7 @@ Outline and pins
 macro                 size (um)             pins
 ===================== ===================== ==================================
 ``wse_top``           421.2 x 490.32        777 signal pins, north and south
-``wse_part``          170.856 x 238.41      986 signal pins, all east
+``wse_part``          170.748 x 238.41      987 signal pins, all east
 ===================== ===================== ==================================
 
 Positions are measured along the edge from the macro's south-west corner
@@ -89,13 +89,13 @@ band at the north end):
 =================================== ===== ====== ======== ====================
 pins                                bits  edge   layers   position (um)
 =================================== ===== ====== ======== ====================
-``cur_*``                           274   east   M4, M6   183.9 to 236.8
-``aux_*``                           273   east   M4, M6   173.7 to 236.5
-``out_*``                           277   east   M4, M6   188.7 to 236.1
-``cfg_*``                           147   east   M4, M6   176.3 to 201.8
-``sts_*``                           3     east   M4, M6   205.9 to 206.1
-``clk``, ``rst_n``                  2     east   M4       205.4 to 205.8
-scan and test                       10    east   M4, M6   205.8 to 237.0
+``cur_*``                           274   east   M4, M6   184.8 to 236.6
+``aux_*``                           273   east   M4, M6   173.7 to 236.1
+``out_*``                           277   east   M4, M6   190.8 to 237.0
+``cfg_*``                           147   east   M4, M6   176.4 to 186.9
+``sts_*``                           4     east   M4, M6   205.8 to 206.3
+``clk``, ``rst_n``                  2     east   M4, M6   205.4 to 205.7
+scan and test                       10    east   M4, M6   205.7 to 237.2
 =================================== ===== ====== ======== ====================
 
 Keep-outs
@@ -223,10 +223,12 @@ Resets and power-up
 -------------------
 
 ``rst_n`` resets the ``clk`` domain and ``presetn`` the ``pclk`` domain.
-Each may be asserted at any time and is released through a two-stage
-synchronizer, so the logic behind it leaves reset two cycles of its clock
-after the pin rises. AXI valid and ready outputs, ``apb_pready`` and
-``irq`` fall as soon as their reset pin falls.
+Each may be asserted at any time, for any length, and is released through
+a synchronizer, so the logic behind it leaves reset two cycles of its clock
+after the pin rises, or later after a pulse shorter than two ``clk``
+cycles. AXI valid and ready outputs, ``apb_pready`` and ``irq`` fall as
+soon as their reset pin falls. *Exuma-WSE interface*, "Resets", gives the
+edges at which each port opens again.
 
 At power-up, ``rst_n`` must stay low until ``presetn`` has been low for at
 least three rising ``pclk`` edges (30 ns at 100 MHz), as *Exuma-WSE
@@ -289,8 +291,8 @@ outline, pins, supply straps and port budgets. In revision B, the encoder
 flushes every block whose exponent is below 128 to a block of width 0, which
 reads as all zeros and costs the rate controller no credit. STATUS bit 8
 (STARVED), which reads 0 in revision A, is set once tile dispatch has
-starved a partition after the job's first block, and stays set until the
-next accepted start or either reset.
+starved a partition in the middle of its tile, and stays set until the next
+accepted start or either reset.
 The floor changes the partition and the top's packer, and the flag changes
 the top. Choose revision A where the output must match revision A's
 reference model bit for bit. Choose revision B where you want the smaller

@@ -23,8 +23,10 @@ and length outputs can change while their valid is low and are not reset.
 A burst's W beats can reach the port before its own AW handshake, so the
 subordinate must accept write data ahead of its address, as AXI4 allows.
 A W beat belongs at most to the burst after the one whose address waits on
-the port. Write responses take effect one cycle after their handshake, and
-``axi_bready`` is high from the third ``clk`` edge after ``rst_n`` rises.
+the port, or to the next burst to be addressed when no address waits.
+Write responses take effect one cycle after their handshake, and
+``axi_bready`` is high once the port has opened after a reset (see
+"Resets").
 The fields marked "always" below hold in every cycle, valid or not.
 
 =================== ===== ====== =========================================
@@ -148,6 +150,8 @@ port                width dir    use
                                  alike
 ``sts_busy``        1     out
 ``sts_starve``      1     out
+``sts_starve_tile`` 1     out    ``sts_starve`` at the start of a plane
+                                 other than the tile's first
 ``sts_error``       1     out
 =================== ===== ====== =========================================
 
@@ -155,7 +159,9 @@ APB registers
 -------------
 
 Every register is 32 bits. A read of an unlisted offset returns 0 with
-PSLVERR. Settings are the registers at 0x10 to 0x3C.
+PSLVERR. A write to an unlisted offset is ignored with PSLVERR, and a write
+to a read-only register is ignored without it. Settings are the registers
+at 0x10 to 0x3C.
 
 ====== ================= ====== =========== ================================
 offset name              access reset       fields
@@ -191,35 +197,40 @@ bit name          meaning
                   or abort; held at 1 after ``presetn`` until the ``clk``
                   side's state has been received (SYNCED)
 1   DONE          the last job completed; cleared by a start
-2   RD_ERR        a read response of the last job was SLVERR or DECERR
-3   FMT_ERR       a width code of the last job was above 16
-4   WR_ERR        a write response of the last job was not OKAY
-5   ABORTED       ``rst_n`` was asserted while a job ran
+2   RD_ERR        a read response of the last job was SLVERR or DECERR;
+                  cleared by an accepted start
+3   FMT_ERR       a width code of the last job, in a table beat read
+                  without an error response, was above 16; cleared by an
+                  accepted start
+4   WR_ERR        a write response of the last job was not OKAY; cleared
+                  by an accepted start
+5   ABORTED       ``rst_n`` was asserted while a job ran; an aborted job
+                  reports no error bits; cleared by an accepted start
 6   REFUSED       a start or a setting write was refused while BUSY;
                   cleared by an accepted start
 7   SYNCED        the ``pclk`` side holds the ``clk`` side's state
-8   STARVED       revision B: a partition was starved after the packer
-                  took the job's first block (below); reads 0 in
-                  revision A
+8   STARVED       revision B: a partition was starved in the middle of its
+                  tile (below); reads 0 in revision A
 === ============= ==========================================================
 
-STARVED is set in a ``clk`` cycle that STARVE_CYCLES counts (the lanes of
-some active partition wait for input, ``sts_starve``) once the packer has
-taken the job's first block. The wait for the job's first planes comes
-before that block, so it never sets STARVED, and neither does idle. The
-first planes of a later group are loaded while the previous group computes,
-so a wait at the start of a later group is a starve in the middle of the
-job and sets it. STARVED is cleared
-by an accepted start, by ``rst_n`` alone and by ``presetn`` alone, and by
-nothing else, so reads and writes leave it as it is.
+STARVED is set by a ``clk`` cycle in which some partition's
+``sts_starve_tile`` is high, that is, its lanes wait for input (a cycle that
+STARVE_CYCLES counts) at the start of a plane other than its tile's first.
+A wait for a tile's first planes never sets it, in any group, and neither
+does idle. The previous-field and velocity streams serve one partition at a
+time, so a partition can wait for them in the middle of its tile even when
+memory never stalls, and STARVED is then set. STARVED is cleared by an
+accepted start, by ``rst_n`` alone and by ``presetn`` alone, and by nothing
+else, so reads and writes leave it as it is.
 
 Unlike DONE and the error bits, STARVED crosses to ``pclk`` through a
 synchronizer of its own, so you can see it while the job still runs:
 
 - It reads 1 in an access that completes at the fourth rising ``pclk``
-  edge after the first starve cycle or later. Every starve is followed by
-  at least one plane of computation before the job can end, so a STATUS
-  read that returns a job's DONE also returns that job's final STARVED.
+  edge after the first cycle that sets it or later. Every such wait is
+  followed by at least one plane of computation before the job can end, so
+  a STATUS read that returns a job's DONE also returns that job's final
+  STARVED.
 - It reads 0 from the cycle after an accepted start, as BUSY reads 1.
 - After ``rst_n`` alone it reads 0 in an access that completes at the
   fourth rising ``pclk`` edge after ``rst_n`` falls or later, so an access
@@ -236,11 +247,11 @@ Access outcomes
 Where two requests can meet on one register or resource, this is the
 outcome:
 
-- A setting written while BUSY is refused with PSLVERR and has no effect,
-  and REFUSED is set. The settings that the job uses are the ones held when
-  it started.
-- A start while BUSY is refused with PSLVERR, and REFUSED is set. The
-  running job is not disturbed.
+- A setting written while BUSY, whatever its ``apb_pstrb``, is refused with
+  PSLVERR and has no effect, and REFUSED is set. The settings that the job
+  uses are the ones held when it started.
+- A start while BUSY is refused with PSLVERR and has no effect, IRQ_EN
+  included, and REFUSED is set. The running job is not disturbed.
 - A STATUS read in the cycle after an accepted start returns BUSY = 1 and
   DONE = 0, because BUSY is a ``pclk`` register set by the start write
   itself.
@@ -269,7 +280,14 @@ the starve count) to ``pclk`` by a request and acknowledge handshake, with
 the request synchronized into ``pclk``. A job's error bits travel in the
 same word as its done event, so firmware never sees DONE with a stale good
 status. The interrupt is ``IRQ.DONE and CTRL.IRQ_EN``. IRQ.DONE is set by a
-job's completion or abort.
+job's completion or abort. A completion in the ``pclk`` cycle of a write
+that clears IRQ.DONE leaves it set.
+
+DONE reaches STATUS within 12 ``pclk`` cycles of the job's last write
+response, an abort within 12 of ``rst_n``'s release, and SYNCED within 12
+of ``presetn``'s release. After ``rst_n``, the ``clk`` side sends nothing
+until ``pclk`` has confirmed that it sees the handshake idle, so a word or
+acknowledge from before the reset is never taken for one after it.
 
 Resets
 ------
@@ -278,35 +296,49 @@ Resets
   The ``clk`` domain returns to idle: any job is dropped, AXI valid and
   ready outputs fall, and partition queues and credits return to their
   reset state. Outstanding AXI transactions are lost with the subordinate,
-  which shares the reset. The ``pclk`` side receives an abort indication
-  through the status handshake: BUSY clears, ABORTED and IRQ.DONE are set.
+  which shares the reset. If a job ran, the ``pclk`` side receives an abort
+  indication through the status handshake, which clears BUSY and sets
+  ABORTED and IRQ.DONE. Otherwise no register or STATUS bit changes, apart
+  from revision B's STARVED, which ``rst_n`` clears. A start accepted while
+  ``rst_n`` is low is dropped and reported as an abort in the same way.
   A start accepted in the first ``pclk`` cycle after the abort is received
   runs normally.
 
 ``presetn`` alone
   The APB registers return to their reset values, with BUSY held at 1 and
   SYNCED at 0, and every start or setting write is refused until the
-  ``clk`` side's state has been received. A running job continues with the
-  settings that it started with, and its completion then sets DONE. A
-  ``presetn`` pulse never starts, aborts or completes a job. The interrupt
-  is low during and after the reset until a new completion.
+  ``clk`` side's state has been received. Once SYNCED, BUSY shows the
+  ``clk`` side's state, and DONE, the error bits, ABORTED and STARVE_CYCLES
+  keep their reset values until the next completion or abort. A running
+  job continues with the settings that it started with, and its completion
+  then sets DONE. A ``presetn`` pulse never starts, aborts or completes a
+  job. The interrupt is low during and after the reset until a new
+  completion.
 
 Both resets together (at power-up, for example)
   ``rst_n`` must stay low until ``presetn`` has been low for at least three
   rising ``pclk`` edges (30 ns at 100 MHz). The ``clk`` side samples the
   ``pclk`` side's start request as soon as it leaves reset, and until the
   ``pclk`` registers have taken their reset, that request holds its
-  power-up value and could start a job.
+  power-up value and could start a job. Until SYNCED is set, the ``clk``
+  side sends its state again and again, so a job that ``rst_n`` drops
+  before SYNCED is set after ``presetn`` is usually reported: ``pclk``
+  takes the word sent before ``rst_n``, SYNCED comes with BUSY, and the
+  abort follows and sets ABORTED. Where no such word is on its way, the job
+  is not reported and STATUS reads SYNCED alone.
 
-While either reset is asserted, no port accepts a transfer. Each reset is
-released through a two-stage synchronizer, so the logic behind a port
-leaves reset two cycles of its clock after the pin rises, and the port
-waits until then:
+While either reset is asserted, no port accepts a transfer. A pulse of any
+length resets, including one that no clock edge sees. Each reset is
+released through a synchronizer, and each port waits until the logic
+behind it has left reset:
 
-- ``apb_pready`` is low while ``presetn`` is low and for the next two
-  ``pclk`` cycles. An access that starts in the first cycle after
-  ``presetn`` rises is held with wait states until then, and completes
-  with the outcome that it would have had afterwards.
+- ``apb_pready`` is low at the first three rising ``pclk`` edges after
+  ``presetn`` rises. An access that is in its setup phase at the first of
+  them is held with wait states, and completes with the outcome that it
+  would have had afterwards.
 - ``axi_arvalid``, ``axi_awvalid``, ``axi_wvalid``, ``axi_rready`` and
-  ``axi_bready`` are low while ``rst_n`` is low and for the next two
-  ``clk`` cycles.
+  ``axi_bready`` are low at the first three rising ``clk`` edges after
+  ``rst_n`` rises, and ``axi_bready`` is sampled high from the fourth. The
+  ``clk`` side's reset lasts at least three cycles, so after a pulse that
+  only one rising ``clk`` edge sees, these edges come one later, and after
+  a pulse that no rising ``clk`` edge sees, two later.

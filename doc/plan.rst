@@ -212,10 +212,11 @@ For each group and plane:
    Tiles outside the grid are not read. A burst never crosses its slot.
    The group's tiles are read in the order of partitions 3, 0, 1 and 2, the
    previous-field records in the order 0 to 3 and the velocity records 2,
-   3, 0, 1, and both auxiliary orders turn by two on planes 2 and 3 of
-   every four. Each auxiliary stream feeds one partition at a time, and the
-   packer takes the partitions in a fixed order, so a partition whose
-   auxiliary blocks always came last would hold back every other one.
+   3, 0, 1, and both auxiliary orders turn by two on planes whose
+   ``z mod 4`` is 2 or 3. Each auxiliary stream feeds one partition at a
+   time, and the packer takes the partitions in a fixed order, so a
+   partition whose auxiliary blocks always came last would hold back every
+   other one.
 2. Three unpacker streams (current, previous, velocity) each decode at
    most one block a cycle. The current field's blocks, 192 per group and
    plane, go to all four partitions. Halo blocks outside the grid are sent
@@ -347,9 +348,13 @@ partition derives its group walk and which groups it computes from
 the top ties to the instance's number. ``sts_busy`` is high from
 ``cfg_start`` until the partition's last output token of the job has left.
 ``sts_starve`` is high in each cycle in which the lanes of an active
-partition wait for input in the middle of a group. ``sts_error`` is sticky
-until the next ``cfg_start`` and reports a token that arrived without a
-credit or a plane with the wrong token count.
+partition wait for input once the group's loading has begun, which
+includes the wait for its first planes. ``sts_starve_tile`` is
+high in each cycle in which ``sts_starve`` is high and the partition waits
+at the start of a plane other than its tile's first plane, that is, while
+its tile's computation is under way. ``sts_error`` is sticky until the next
+``cfg_start`` and reports a token that arrived without a credit or a plane
+with the wrong token count.
 
 Partition datapath
 ------------------
@@ -474,10 +479,12 @@ top. Utilization is instance area (standard cells and SRAMs) over the core.
 At the top the partitions' outlines are taken out of the core, so the top's
 die and core are given explicitly rather than by a utilization.
 
-The outlines were fixed at RTL freeze, at the die areas that these
-utilizations gave then: 40,733.8 um2 for the partition and 206,523 um2 for
-the top. Every later layout keeps them, and the sign-off holds each level's
-die area to at most 40,740 and 206,530 um2.
+The sign-off holds each level's die area to at most 40,740 and 206,530
+um2, the areas that these utilizations gave at RTL freeze. The floorplan
+derives each outline from the synthesized areas again at every run. After
+the reset, status and starve mends it gives 40,707.6 um2 for the partition
+(170.748 x 238.41 um) and would give 206,576 um2 for the top, whose column
+the floorplan then holds to the limit (421.2 x 490.32 um, 206,521 um2).
 
 Partition
 ~~~~~~~~~
@@ -590,17 +597,23 @@ clock     port     period       domain
 ========= ======== ============ ==========================================
 
 ``rst_n`` resets the ``clk`` domain and ``presetn`` the ``pclk`` domain.
-Each pin clears the first stage of its two-stage synchronizer at once, so a
-pulse shorter than a clock period still resets, and the synchronized reset
-reaches the logic at the next clock edge and leaves it two edges after the
-pin rises. Registers behind it use a synchronous reset, because ASAP7's scan
-flops have none, so the synchronizer's second stage changes only on clock
-edges. The AXI port shares ``rst_n``. The pin also gates the AXI valid and
-ready outputs, ``apb_pready`` and ``irq`` directly, so that they fall as
-soon as it falls. The synchronizer's second stage has no reset and powers
-up at any value, so the RTL's assertions run only while the pin and the
-synchronized reset are both high. A job is launched only from the branch
-that accepts a start, so that an unknown start request during the
+Each pin clears the first stage of its synchronizer at once, so a pulse
+shorter than a clock period still resets. The synchronized reset falls at the
+next clock edge and rises at the second edge after the pin rises. On ``clk``
+it also stays low for at least three cycles, so that the logic takes the
+reset at three edges or more after any pulse. The partitions take a
+registered copy of it, one edge later, and are then in reset together with
+the top for at least two edges. Registers behind it use a synchronous
+reset, because ASAP7's scan flops have none, so the synchronizer's second
+stage changes only on clock edges. The AXI port shares ``rst_n``. The pin,
+the synchronizer's second stage and a port gate flop, which the pin also
+clears, gate the AXI valid and ready outputs, ``apb_pready`` and ``irq``.
+They fall as soon as the pin falls, stay low through a pulse that no clock
+edge sees, and rise only once the registers behind them have left reset.
+The synchronizer's first stage feeds only its second. The synchronizer's second stage has no reset
+and powers up at any value, so the RTL's assertions run only while the pin
+and the synchronized reset are both high. A job is launched only from the
+branch that accepts a start, so that an unknown start request during the
 ``pclk`` side's reset never reaches the partitions.
 
 Modes are ``func`` and ``shift``. In ``shift``, ``scan_en`` and
@@ -784,7 +797,9 @@ case whose output blocks lie on both sides of the floor.
 Each testbench has one workload run, whose figures are recorded and whose
 switching activity gives the level's power. The engine's runs the
 ``workload`` case (4 x 2 tiles, 16 planes) at a read latency of 32 cycles.
-The partition's runs a job of the same size, scales and coefficients at
+The sustained rate counts the points of the second and later tile groups
+over the cycles from the second group's first W beat to the job's last W
+beat. The partition's runs a job of the same size, scales and coefficients at
 partition 0, two groups of 16 planes, at the partition's full rate: a
 token on each input whenever a credit allows, and every output credit
 returned in the next cycle. It must then reach 2 points a cycle (576
@@ -847,18 +862,19 @@ once its tile's computation is under way. It stays set until the next
 accepted start or either reset. Its rules are in *Exuma-WSE interface*,
 section "APB registers".
 
-STARVE_CYCLES cannot serve for this, because it also counts the wait for a
-job's first planes, from the first token to about 1,000 cycles later, which
-every job has. The flag therefore takes only the cycles that STARVE_CYCLES
-counts after the packer has taken the job's first block.
+STARVE_CYCLES cannot serve for this, because it also counts the wait for
+each tile's first planes, which in the job's first group lasts from the
+first token to about 1,000 cycles later, so every job has it. The flag
+therefore takes the four partitions' ``sts_starve_tile`` outputs, which
+leave that wait out.
 
 Metal-only changes
 ~~~~~~~~~~~~~~~~~~
 
-Each change attaches only to register outputs, register D pins and one port
-of revision A's netlist, which keep their names through synthesis and
-layout. The
-netlist's flip-flops and the spare scan flop have only a QN output, so an
+Each change attaches only to register outputs, register D pins, one port
+and the partitions' ``sts_starve_tile`` pins of revision A's netlist, which
+keep their names through synthesis and layout. Revision A leaves those pins
+unloaded. The netlist's flip-flops and the spare scan flop have only a QN output, so an
 inverter is counted wherever a register's true value is needed or a new
 register must hold the same polarity as the RTL.
 
@@ -871,14 +887,13 @@ partition                          new net replaces the QN of
                                    which leaves that register unloaded
 exponent floor,        20    0     QN of ``u_pack.rate_need[4:0]``; D pins
 packer                             of ``u_pack.round_mask[15:0]``
-starve flag, clk side  6     2     QN of ``u_dispatch.starving``,
-                                   ``u_pack.rate_valid``,
-                                   ``u_rst_sync.stage2``,
+starve flag, clk side  8     1     ``sts_starve_tile`` of the four
+                                   partitions, QN of ``u_rst_sync.stage2``,
                                    ``u_ctrl.u_status.u_acknowledge_sync``
                                    bit 1 (``synced_sync``) and
                                    ``u_ctrl.u_start_sync`` bit 0
                                    (``start_request_sync``)
-starve flag,           2     2     the new clk-side flag
+starve flag,           1     2     the new clk-side flag
 synchronizer
 starve flag, read      10    0     QN of ``u_ctrl.u_status.synced``,
                                    ``u_ctrl.start_request``,
@@ -891,8 +906,8 @@ starve flag, read      10    0     QN of ``u_ctrl.u_status.synced``,
 
 The floor is 21 gates: one inverter in the partition, and at the top four
 gates for a need of 0 and one AO22 (with its inputs paired as an AND) at
-each of the 16 mask registers' D pins. The starve flag is 18 gates and 4
-flops, which takes four spare sets for their one flop each. The read path
+each of the 16 mask registers' D pins. The starve flag is 19 gates and 3
+flops, which takes three spare sets for their one flop each. The read path
 merges STARVED after the read register with the access's registered index
 and PSLVERR, because only STATUS among the listed registers has its low
 five index bits at 00001, and an unlisted offset reads with PSLVERR. It
