@@ -73,14 +73,14 @@ Positions are measured along the edge from the macro's south-west corner
 =================================== ===== ====== ======== ====================
 pins                                bits  edge   layers   position (um)
 =================================== ===== ====== ======== ====================
-``axi_*``                           666   south  M5, M7   171.9 to 246.6
+``axi_*``                           666   south  M5, M7   171.8 to 243.5
 ``clk``                             1     south  M5       210.6
-``rst_n``                           1     south  M5       232.4
-scan and ``test_mode``               18    south  M5, M7   172.3 to 249.2
-``apb_*``                           88    north  M5, M7   171.9 to 244.3
+``rst_n``                           1     south  M5       231.7
+scan and ``test_mode``               18    south  M5, M7   172.2 to 249.4
+``apb_*``                           88    north  M5, M7   171.8 to 249.3
 ``pclk``                            1     north  M5       210.6
-``presetn``                         1     north  M5       236.5
-``irq``                             1     north  M7       236.5
+``presetn``                         1     north  M5       240.3
+``irq``                             1     north  M5       240.1
 =================================== ===== ====== ======== ====================
 
 ``wse_part``, for a hierarchical timing (all pins on the east edge, in a

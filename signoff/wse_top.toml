@@ -48,7 +48,8 @@ reason = "scan flops are swapped in and stitched after the floorplan, so the RTL
 scheme = "reset"
 from = ["rst_n", "presetn"]
 modes = ["func"]
-reason = "each pin clears the first stage of its own synchronizer, whose second stage changes on clock edges alone and resets the domain synchronously, and a port gate flop beside it, which with the second stage closes the output ports and loads no register"
+gated_by = ["u_rst_sync.history*", "u_rst_sync.stage2", "u_preset_sync.stage2"]
+reason = "each pin clears the first stage of its own synchronizer, whose second stage changes on clock edges alone, holds itself low for three clk cycles at least through its own history, and resets the domain synchronously, and a port gate flop beside it, which with the second stage closes the output ports and loads no register"
 
 # Start and status handshakes
 [[crossing]]
