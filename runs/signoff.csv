@@ -3,36 +3,36 @@ wse_part,bench_cycles,10236
 wse_part,bench_load_end_ns,10248
 wse_part,bench_load_start_ns,1320
 wse_part,bench_points_per_kcycle,2000
-wse_part,bench_starve_cycles,977
-wse_part,cell_area_um2,14291.8
-wse_part,core_area_um2,39854.4
-wse_part,die_area_um2,40733.8
+wse_part,bench_starve_cycles,976
+wse_part,cell_area_um2,14240.3
+wse_part,core_area_um2,39828.9
+wse_part,die_area_um2,40708
 wse_part,excepted_endpoints,0
 wse_part,exceptions,4
-wse_part,hold_slack_ns,0.006306
+wse_part,hold_slack_ns,0.007211
 wse_part,period_ns,1
-wse_part,power_mw,92.9784
-wse_part,setup_slack_ns,0.023651
-wse_part,synth_cells,79168
-wse_part,timed_endpoints,77816
-wse_part,wire_length_um,665807
+wse_part,power_mw,93.059
+wse_part,setup_slack_ns,0.027542
+wse_part,synth_cells,78733
+wse_part,timed_endpoints,77822
+wse_part,wire_length_um,667263
 wse_part_revb,bench_cycles,10236
 wse_part_revb,bench_load_end_ns,10248
 wse_part_revb,bench_load_start_ns,1320
 wse_part_revb,bench_points_per_kcycle,2000
-wse_part_revb,bench_starve_cycles,977
-wse_part_revb,cell_area_um2,14291.8
-wse_part_revb,core_area_um2,39854.4
-wse_part_revb,die_area_um2,40733.8
+wse_part_revb,bench_starve_cycles,976
+wse_part_revb,cell_area_um2,14240.3
+wse_part_revb,core_area_um2,39828.9
+wse_part_revb,die_area_um2,40708
 wse_part_revb,excepted_endpoints,0
 wse_part_revb,exceptions,4
-wse_part_revb,hold_slack_ns,0.006291
+wse_part_revb,hold_slack_ns,0.007211
 wse_part_revb,period_ns,1
-wse_part_revb,power_mw,92.9785
-wse_part_revb,setup_slack_ns,0.023857
-wse_part_revb,synth_cells,78506
-wse_part_revb,timed_endpoints,77816
-wse_part_revb,wire_length_um,665844
+wse_part_revb,power_mw,93.0591
+wse_part_revb,setup_slack_ns,0.027542
+wse_part_revb,synth_cells,79170
+wse_part_revb,timed_endpoints,77822
+wse_part_revb,wire_length_um,667310
 wse_top,bench_cycles,10992
 wse_top,bench_idle_end_ns,13948
 wse_top,bench_idle_start_ns,11948
