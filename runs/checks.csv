@@ -84,3 +84,13 @@ date,check,level,stage,result,figure,record
 2026-12-23,power,engine revision B,6_final,PASS,idle 5.0 to 5.2% per partition; 6.3% top; 5.3% engine,2026-12-23-signoff-tops.rst
 2026-12-23,bench timing after rst_n,wse_top revisions A and B,rtl,PASS,2631 (A) and 2630 (B) cycles with one traffic hash at four starts,2026-12-23-top-repeatability.rst
 2026-12-23,bench timing after rst_n bad input,wse_top mutant 27,rtl,FAIL as required,2633 2634 2631 and 2632 cycles,2026-12-23-top-repeatability.rst
+2026-12-23,xor-revb,wse_part,6_final,PASS,0 differences on 16 layers below M1,2026-12-23-resets-starve-derates.rst
+2026-12-23,xor-revb,wse_top,6_final,PASS,0 differences on 16 layers below M1,2026-12-23-resets-starve-derates.rst
+2026-12-23,derates,constraints of both levels,sdc,PASS,late 1.55 and setup check 1.75 at SS against a spread of 1.541 and 1.72,2026-12-23-resets-starve-derates.rst
+2026-12-23,derates bad input,wse_part with 10% at SS,sdc,FAIL as required,late delay 1.10 at SS,2026-12-23-resets-starve-derates.rst
+2026-12-23,reset bad input,stuck synchronizer,rtl,FAIL as required,axi_arvalid unknown in 518 samples,2026-12-23-resets-starve-derates.rst
+2026-12-23,memory slack,wse_part,6_final,PASS,+429.6 ps setup at SS and +9.1 ps hold at FF,2026-12-23-resets-starve-derates.rst
+2026-12-23,memory slack,wse_top,6_final,PASS,+47.4 ps setup at SS and +10.9 ps hold at FF,2026-12-23-resets-starve-derates.rst
+2026-12-23,bench reset_short and handshake,wse_top commit 67a5b4b,rtl,FAIL as required,stray AR and STATUS 0x81 for good,2026-12-23-resets-starve-derates.rst
+2026-12-23,bench first_plane,wse_top_revb commit 67a5b4b,rtl,FAIL as required,STARVED 1 at DONE in one-plane jobs,2026-12-23-resets-starve-derates.rst
+2026-12-23,bench paused,wse_part commit 67a5b4b,rtl,FAIL as required,11 one-cycle starves at plane starts,2026-12-23-resets-starve-derates.rst

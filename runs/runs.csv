@@ -66,3 +66,7 @@ date,level,stage,setup_wns_ps,setup_tns_ps,hold_wns_ps,overflow,drc,cell_area_um
 2026-12-22,wse_top,6_final,3.5,0.0,5.3,0,0,16677.0,2026-12-22-signoff-release.rst
 2026-12-22,wse_part_revb,6_final,24.4,,3.6,0,0,,2026-12-22-signoff-release.rst
 2026-12-22,wse_top_revb,6_final,3.0,,5.1,0,0,,2026-12-22-signoff-release.rst
+2026-12-23,wse_part,6_final,26.7,0.0,6.2,0,0,14240.3,2026-12-23-resets-starve-derates.rst
+2026-12-23,wse_top,6_final,45.6,0.0,5.1,0,0,16942.2,2026-12-23-resets-starve-derates.rst
+2026-12-23,wse_part_revb,6_final,20.4,,9.1,0,0,,2026-12-23-resets-starve-derates.rst
+2026-12-23,wse_top_revb,6_final,28.5,,5.1,0,0,,2026-12-23-resets-starve-derates.rst
