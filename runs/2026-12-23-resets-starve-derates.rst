@@ -155,6 +155,23 @@ crossings items fail only on the port gate flops, the item that
 ``signoff/pending`` lists. Not run on these layouts: the tops' bench,
 coverage, mutants, gate simulation, equivalence, power, IR and decks, and
 the project's own checks other than the XOR, the derates, the memory slack
-and the reset check's bad input. The engine bench's runs passed on the
-mended RTL in both revisions outside the sign-off command, in the
-simulator and in Verilator.
+and the reset check's bad input.
+
+CI (``.ci/run`` with an empty HOME, on a clean clone of commit
+``bcbc873``, whose code is that of the layouts) passed in 1,167 s. Its
+``--only`` runs passed the design, bench, coverage and mutants checks at
+both levels and design and bench at revision B:
+
+================================ ============ ============
+figure (CI run)                  ``wse_top``  revision B
+================================ ============ ============
+sustained rate, points a kcycle  7,708        7,721
+STARVE_CYCLES of the workload    1,468        1,536
+STARVED after the workload       n/a          1
+mutants, all and control         90.0%, 90%   not run
+lines and branches               99.6%, 99.3% not run
+================================ ============ ============
+
+The sustained rate was 7,846 and 7,850 before the mends. It still meets
+the target of 7,600, and the cause of the fall has not been traced; the
+bench's memory model changed with the new runs as well as the RTL.
