@@ -99,6 +99,7 @@ module wse_scan_tb;
     logic [19:0]  cfg_coef4 = '0;
     wire          sts_busy;
     wire          sts_starve;
+    wire          sts_starve_tile;
     wire          sts_error;
 
     wse_part dut (.*);
