@@ -33,62 +33,68 @@ wse_part_revb,setup_slack_ns,0.027542
 wse_part_revb,synth_cells,79170
 wse_part_revb,timed_endpoints,77822
 wse_part_revb,wire_length_um,667310
-wse_top,bench_cycles,10992
-wse_top,bench_idle_end_ns,13948
-wse_top,bench_idle_start_ns,11948
-wse_top,bench_job_points_per_kcycle,6707
-wse_top,bench_load_end_ns,11584
-wse_top,bench_load_start_ns,6887
-wse_top,bench_points_per_kcycle,7846
+wse_top,bench_abort_pclk_cycles,9
+wse_top,bench_cycles,11054
+wse_top,bench_done_pclk_cycles,4
+wse_top,bench_idle_end_ns,14068
+wse_top,bench_idle_start_ns,12068
+wse_top,bench_job_points_per_kcycle,6669
+wse_top,bench_load_end_ns,11706
+wse_top,bench_load_start_ns,6925
+wse_top,bench_points_per_kcycle,7708
 wse_top,bench_read_beats,6478
 wse_top,bench_read_beats_current,2115
 wse_top,bench_read_beats_needed,6478
 wse_top,bench_read_beats_previous,2049
 wse_top,bench_read_beats_side,266
 wse_top,bench_read_beats_velocity,2048
-wse_top,bench_starve_cycles,1431
+wse_top,bench_starve_cycles,1468
 wse_top,bench_stored_width_bits,5.983
+wse_top,bench_synced_pclk_cycles,8
 wse_top,bench_write_beats,2056
-wse_top,cell_area_um2,16677
-wse_top,core_area_um2,204532
-wse_top,die_area_um2,206496
-wse_top,excepted_endpoints,1188
+wse_top,cell_area_um2,16942.2
+wse_top,core_area_um2,204559
+wse_top,die_area_um2,206523
+wse_top,excepted_endpoints,1204
 wse_top,exceptions,20
-wse_top,hold_slack_ns,0.002628
+wse_top,hold_slack_ns,0.005595
 wse_top,max_delays_ns,11
 wse_top,period_ns,1
-wse_top,power_mw,431.355
-wse_top,setup_slack_ns,0.031675
-wse_top,synth_cells,69175
-wse_top,timed_endpoints,115081
-wse_top,wire_length_um,1.29166e+06
-wse_top_revb,bench_cycles,10990
-wse_top_revb,bench_idle_end_ns,13968
-wse_top_revb,bench_idle_start_ns,11968
-wse_top_revb,bench_job_points_per_kcycle,6708
-wse_top_revb,bench_load_end_ns,11582
-wse_top_revb,bench_load_start_ns,6887
-wse_top_revb,bench_points_per_kcycle,7850
+wse_top,power_mw,432.177
+wse_top,setup_slack_ns,0.058733
+wse_top,synth_cells,69080
+wse_top,timed_endpoints,116117
+wse_top,wire_length_um,1.28085e+06
+wse_top_revb,bench_abort_pclk_cycles,10
+wse_top_revb,bench_cycles,11112
+wse_top_revb,bench_done_pclk_cycles,3
+wse_top_revb,bench_idle_end_ns,14148
+wse_top_revb,bench_idle_start_ns,12148
+wse_top_revb,bench_job_points_per_kcycle,6634
+wse_top_revb,bench_load_end_ns,11764
+wse_top_revb,bench_load_start_ns,6991
+wse_top_revb,bench_points_per_kcycle,7721
 wse_top_revb,bench_read_beats,6478
 wse_top_revb,bench_read_beats_current,2115
 wse_top_revb,bench_read_beats_needed,6478
 wse_top_revb,bench_read_beats_previous,2049
 wse_top_revb,bench_read_beats_side,266
 wse_top_revb,bench_read_beats_velocity,2048
-wse_top_revb,bench_starve_cycles,1431
+wse_top_revb,bench_starve_cycles,1536
 wse_top_revb,bench_starved,1
 wse_top_revb,bench_stored_width_bits,5.982
+wse_top_revb,bench_synced_pclk_cycles,8
 wse_top_revb,bench_write_beats,2054
-wse_top_revb,cell_area_um2,16677
-wse_top_revb,core_area_um2,204532
-wse_top_revb,die_area_um2,206496
-wse_top_revb,excepted_endpoints,1192
+wse_top_revb,cell_area_um2,16942.2
+wse_top_revb,core_area_um2,204559
+wse_top_revb,die_area_um2,206523
+wse_top_revb,excepted_endpoints,1208
 wse_top_revb,exceptions,20
-wse_top_revb,hold_slack_ns,0.002618
+wse_top_revb,hold_slack_ns,0.005602
 wse_top_revb,max_delays_ns,11
 wse_top_revb,period_ns,1
-wse_top_revb,power_mw,431.367
-wse_top_revb,setup_slack_ns,0.028291
-wse_top_revb,synth_cells,68829
-wse_top_revb,timed_endpoints,115089
-wse_top_revb,wire_length_um,1.29334e+06
+wse_top_revb,power_mw,432.204
+wse_top_revb,setup_slack_ns,0.058659
+wse_top_revb,synth_cells,69069
+wse_top_revb,timed_endpoints,116123
+wse_top_revb,wire_length_um,1.28264e+06
