@@ -608,15 +608,19 @@ module wse_axi_mem
   endfunction
 
   // Check bready and how far W runs ahead of AW
-  // W beats may belong to the burst after the one whose address waits on
-  // the port, never to a later one. bready must be high at every edge after
-  // the quiet ones.
+  // A W beat may belong to the burst after the one whose address waits on
+  // the port, or to the next burst to be addressed when no address waits,
+  // never to a later one. Bursts count from 0 in issue order, so the beat's
+  // burst is w_finished and the next one to be addressed is aw_accepted; this
+  // edge's AW handshake is counted after the check. bready must be high at
+  // every edge after the quiet ones.
   function automatic void check_write_order();
     if (edges_after_release > quiet_edges() && axi_bready !== 1'b1)
       fail($sformatf("bready low at clk edge %0d after rst_n rose (%0d edges saw it low)", edges_after_release,
                      edges_in_reset));
-    if (axi_wvalid && w_finished > aw_accepted + 1)
-      fail($sformatf("W beat of burst %0d offered after only %0d AW handshakes", w_finished + 1, aw_accepted));
+    if (axi_wvalid && w_finished > aw_accepted + (axi_awvalid ? 1 : 0))
+      fail($sformatf("W beat of burst %0d offered after only %0d AW handshakes, with %0s address waiting",
+                     w_finished + 1, aw_accepted, axi_awvalid ? "an" : "no"));
   endfunction
 
   function automatic void hold_requests();
