@@ -94,3 +94,20 @@ date,check,level,stage,result,figure,record
 2026-12-23,bench reset_short and handshake,wse_top commit 67a5b4b,rtl,FAIL as required,stray AR and STATUS 0x81 for good,2026-12-23-resets-starve-derates.rst
 2026-12-23,bench first_plane,wse_top_revb commit 67a5b4b,rtl,FAIL as required,STARVED 1 at DONE in one-plane jobs,2026-12-23-resets-starve-derates.rst
 2026-12-23,bench paused,wse_part commit 67a5b4b,rtl,FAIL as required,11 one-cycle starves at plane starts,2026-12-23-resets-starve-derates.rst
+2026-12-23,reset,both levels,6_final,PASS,every control output known after both resets in three views,2026-12-23-mended-tops.rst
+2026-12-23,scan,wse_part,6_final,FAIL,no result on any chain: the scan bench lacked sts_starve_tile,2026-12-23-mended-tops.rst
+2026-12-23,scan,wse_part and wse_top,6_final,PASS,4 and 8 chains shift out after exactly their lengths (after 07b3067),2026-12-23-mended-tops.rst
+2026-12-23,scan bad input,stuck scan enable,netlist,FAIL as required,chain 0: 122 of 256 bits wrong,2026-12-23-mended-tops.rst
+2026-12-23,vt,wse_part and wse_top,6_final,PASS,0.0% SLVT of 90933 and 92769 cells,2026-12-23-mended-tops.rst
+2026-12-23,spares,wse_part and wse_top,6_final,PASS,260 and 320 spare flops ahead of every clock gate,2026-12-23-mended-tops.rst
+2026-12-23,floorplan,wse_part and wse_top,3_place,PASS,every item; spares 2.52% and 2.38% of cell area,2026-12-23-mended-tops.rst
+2026-12-23,derates,constraints of both levels,sdc,PASS,4 constraint files cover the kit's spread,2026-12-23-mended-tops.rst
+2026-12-23,memory slack,wse_part,6_final,PASS,+429.6 ps setup at SS and +9.1 ps hold at FF,2026-12-23-mended-tops.rst
+2026-12-23,memory slack,wse_top,6_final,PASS,+47.4 ps setup at SS and +10.9 ps hold at FF (flow's extraction),2026-12-23-mended-tops.rst
+2026-12-23,xor-revb,wse_part and wse_top,6_final,PASS,0 differences on 16 layers below M1,2026-12-23-mended-tops.rst
+2026-12-23,ir,both levels,6_final,PASS,1.57% per rail as an upper bound (0.74% + 0.83%),2026-12-23-mended-tops.rst
+2026-12-23,flat,wse_top with wse_part,6_final,FAIL,both sessions past the 3600 s limit beside the tops' sign-off runs,2026-12-23-mended-tops.rst
+2026-12-23,bench W lead,wse_top,rtl,PASS,16 of 16 items with the check held to the interface's rule,2026-12-23-mended-tops.rst
+2026-12-23,bench W lead bad input,wse_top with AW 16 cycles late,rtl,FAIL as required,every run fails on W ahead of its address (the old check passed 7 of 16 items),2026-12-23-mended-tops.rst
+2026-12-23,flat,wse_top with wse_part,6_final,PASS,setup ss +39.4 ps; hold ss +15.8 ps; hold ff +5.1 ps; 0 nets without parasitics (THREADS=2 after the tops' runs),2026-12-23-mended-tops.rst
+2026-12-23,power,engine,6_final,not finished,workload passed on the netlists at 7836 points a kcycle; the engine's idle-window session had not ended when recorded,2026-12-23-mended-tops.rst
