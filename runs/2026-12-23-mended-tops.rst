@@ -154,15 +154,29 @@ check                                       result figure
                                                    SS, hold +15.8 ps at SS and +5.1 ps at
                                                    FF, 0 driven nets without parasitics
                                                    (sessions 33.9 and 24.9 min, 8.8 GB)
-``check-power POWER_STAGE=6_final``         not    started at 00:45 beside the tops; the
-                                            ended  workload passed on the netlists (7,836
-                                                   points a kcycle), and the last of its
-                                                   power sessions, the engine's idle window,
-                                                   had not ended when this record was
-                                                   written, so it has no verdict here
+``check-power POWER_STAGE=6_final``         PASS   idle within 15% of load: partitions 5.2%
+                                                   to 5.3%, top 6.4%, engine 5.4% (standard
+                                                   cells with parasitics; 7,670 s, from
+                                                   00:45 beside the tops)
 ``check-power-revb``                        not    not rerun on these layouts: one run takes
                                             run    about two hours beside the tops
 =========================================== ====== ==========================================
+
+The power check's table (mW, standard cells with parasitics, the SRAMs and
+partition views left out)::
+
+                 load    clock      seq     comb       idle    clock      seq     comb  idle/load
+    u_part0    40.743    9.729   24.111    6.908      2.152    0.957    1.177    0.018       5.3%
+    u_part1    41.622    9.731   24.417    7.479      2.152    0.957    1.177    0.018       5.2%
+    u_part2    41.053    9.733   24.214    7.106      2.152    0.957    1.177    0.017       5.2%
+    u_part3    40.676    9.735   24.113    6.823      2.152    0.957    1.177    0.018       5.3%
+    top        32.294    7.868   14.597    9.829      2.057    1.048    0.986    0.023       6.4%
+    engine    195.935   46.794  111.412   37.796     10.660    4.875    5.695    0.093       5.4%
+    PASS power: idle within 15% of full load for each partition, the top's own cells and the engine
+
+The workload passed on the netlists at 7,836 points a kcycle. Against the
+record of the earlier layouts (engine 195.087 mW load, 10.379 mW idle),
+the engine's idle power rose by 0.28 mW, mostly in its clock group.
 
 The scan bench
 --------------

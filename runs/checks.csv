@@ -110,4 +110,4 @@ date,check,level,stage,result,figure,record
 2026-12-23,bench W lead,wse_top,rtl,PASS,16 of 16 items with the check held to the interface's rule,2026-12-23-mended-tops.rst
 2026-12-23,bench W lead bad input,wse_top with AW 16 cycles late,rtl,FAIL as required,every run fails on W ahead of its address (the old check passed 7 of 16 items),2026-12-23-mended-tops.rst
 2026-12-23,flat,wse_top with wse_part,6_final,PASS,setup ss +39.4 ps; hold ss +15.8 ps; hold ff +5.1 ps; 0 nets without parasitics (THREADS=2 after the tops' runs),2026-12-23-mended-tops.rst
-2026-12-23,power,engine,6_final,not finished,workload passed on the netlists at 7836 points a kcycle; the engine's idle-window session had not ended when recorded,2026-12-23-mended-tops.rst
+2026-12-23,power,engine,6_final,PASS,idle 5.2 to 5.3% per partition; 6.4% top; 5.4% engine,2026-12-23-mended-tops.rst
