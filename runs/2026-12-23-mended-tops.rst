@@ -175,8 +175,9 @@ partition views left out)::
     PASS power: idle within 15% of full load for each partition, the top's own cells and the engine
 
 The workload passed on the netlists at 7,836 points a kcycle. Against the
-record of the earlier layouts (engine 195.087 mW load, 10.379 mW idle),
-the engine's idle power rose by 0.28 mW, mostly in its clock group.
+revision B run on the earlier layouts (engine 195.087 mW load, 10.379 mW
+idle), the engine's idle power is 0.28 mW higher, mostly in its clock
+group.
 
 The scan bench
 --------------
