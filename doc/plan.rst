@@ -606,8 +606,11 @@ registered copy of it, one edge later, and are then in reset together with
 the top for at least two edges. Registers behind it use a synchronous
 reset, because ASAP7's scan flops have none, so the synchronizer's second
 stage changes only on clock edges. The AXI port shares ``rst_n``. The pin,
-the synchronizer's second stage and a port gate flop, which the pin also
-clears, gate the AXI valid and ready outputs, ``apb_pready`` and ``irq``.
+the synchronizer's second stage and the second flop of a port gate chain,
+two flops that the pin clears at once, the first feeding only the second,
+gate the AXI valid and ready outputs, ``apb_pready`` and ``irq``. That flop
+leaves reset at the second edge after the pin rises, no later than the
+synchronizer's second stage.
 They fall as soon as the pin falls, stay low through a pulse that no clock
 edge sees, and rise only once the registers behind them have left reset.
 The synchronizer's first stage feeds only its second. The synchronizer's second stage has no reset

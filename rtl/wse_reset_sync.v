@@ -13,7 +13,8 @@ module wse_reset_sync #(
 
     reg             stage1;
     reg             stage2;
-    reg             port_gate;
+    reg             port_stage1;
+    reg             port_stage2;
     reg [DEPTH-1:0] history;
 
     // Capture the pin in the first stage
@@ -54,20 +55,25 @@ module wse_reset_sync #(
 
     // Hold the reset released in test mode
     // Scan then shifts through every register, and the pin reaches nothing
-    // but the first stage and the port gate in any mode.
+    // but the first stage and the port gate's chain in any mode.
     assign rst_n_out = stage2 | test_mode;
 
     // Close the ports from the pin's fall until the logic has left reset
-    // A flop of its own remembers a pulse that no edge sees, because the first stage may feed nothing but the
-    // second. It can go metastable only at an edge where the pin rises, and the second stage is low then.
+    // A chain of two flops of its own, both cleared by the pin at once, holds a pulse that no edge sees,
+    // since the synchronizer's first stage may feed nothing but its second. Its first flop can go metastable only at an
+    // edge where the pin rises, and its second flop, still cleared, takes it one edge later. The second
+    // flop leaves reset at the second edge after the pin rises, and the synchronized reset no earlier,
+    // so the ports open with the synchronized reset.
     always @(posedge clk or negedge rst_n_in) begin
         if (!rst_n_in) begin
-            port_gate <= 1'b0;
+            port_stage1 <= 1'b0;
+            port_stage2 <= 1'b0;
         end else begin
-            port_gate <= 1'b1;
+            port_stage1 <= 1'b1;
+            port_stage2 <= port_stage1;
         end
     end
 
-    assign port_open = (port_gate & stage2) | test_mode;
+    assign port_open = (port_stage2 & stage2) | test_mode;
 
 endmodule

@@ -49,7 +49,7 @@ scheme = "reset"
 from = ["rst_n", "presetn"]
 modes = ["func"]
 gated_by = ["u_rst_sync.history*", "u_rst_sync.stage2", "u_preset_sync.stage2"]
-reason = "each pin clears the first stage of its own synchronizer, whose second stage changes on clock edges alone, holds itself low for three clk cycles at least through its own history, and resets the domain synchronously, and a port gate flop beside it, which with the second stage closes the output ports and loads no register"
+reason = "each pin clears the first stage of its own synchronizer, whose second stage changes on clock edges alone and resets the domain synchronously (on clk it holds itself low for three cycles at least through its own history), and both flops of a port gate chain of two beside it, whose first flop feeds only the second, and whose second flop closes the output ports with the synchronizer's second stage and loads no register"
 
 # Start and status handshakes
 [[crossing]]
