@@ -87,7 +87,7 @@ reason = "single-bit request, acknowledge, synced and flush flags of the start a
 # the change's spare report names the flop that it took.
 [[crossing]]
 scheme = "synchroniser"
-from = ["spare_20_1_flop_clk"]
+from = ["spare_65_1_flop_clk"]
 reason = "the sticky starve flag, held in this spare clk flop, reaches pclk only through a two-flop synchronizer of spare pclk flops"
 
 [[crossing]]
