@@ -1,6 +1,11 @@
 include = "signoff/wse_part.limits.toml"
 design = "designs/wse_part.json"
 
+# Time-outs
+# The timing audit is one single-threaded session, and at the top it needs most of its default 60 minutes of a
+# core. Beside the other configurations' runs it ran past that limit, so every time-out is doubled.
+patience = 6
+
 [files]
 synth = "build/wse_part/1_synth.v"
 def = "build/wse_part/6_final.def"
