@@ -7,11 +7,15 @@ logic, three SRAMs and four placed copies of the hardened partition
 protocols are in *Exuma-WSE interface*, and the data format in *Exuma-WSE
 specification*.
 
-Figures here come from two runs. Those of the views, the read-back and the
-timing comparison are from the hand-off run of both revisions
-(``runs/2026-12-22-handoff.rst``), and the IR and power figures are from the
-fifth sign-off pass (``runs/2026-12-22-signoff-pass-5.rst``). Where the two
-revisions differ, the figure is revision A's.
+Figures here come from two runs on the final layouts of commit
+``15c56cd``. Those of the views, the read-back and the timing comparison are
+from the hand-off run of both revisions (``runs/2026-12-24-handoff.rst``),
+and the IR and power figures are from the sign-off runs of the partitions
+and the top (``runs/2026-12-24-reset-chain-release.rst``). Where the two
+revisions differ, the figure is revision A's. A figure on a path that
+starts or ends at an SRAM rests on the SRAM's typical timing view scaled by
+the derates of *Exuma-WSE specification*, "Memory corners", and is an
+estimate; such figures are marked so.
 
 Views
 -----
@@ -53,7 +57,7 @@ matches nothing, on any port where the netlist, the abstract and the timing
 view disagree, and on any driven net without parasitics. Each GDS is read
 in a session of its own and held to the abstract's outline, and each level's
 timing views must be faster from SS to TT to FF. All 14 sessions passed in
-each revision.
+each revision on the final layouts.
 
 Outline and pins
 ----------------
@@ -135,22 +139,21 @@ M6 to M7 vias wherever they cross. The partition's grid runs on from its
 M6 straps through M5 to its M1 and M2 rails.
 
 The specification allows a static drop of 2% on each rail. It is split into
-0.8% inside the partition and 1.2% in the top's grid, and the sign-off runs
-measured:
-
-======== ========== =========== ========== ===========================
-rail     partition  top         together   left for your grid
-======== ========== =========== ========== ===========================
-VDD      0.46%      0.83%       1.29%      0.71%
-VSS      0.58%      0.81%       1.39%      0.61%
-======== ========== =========== ========== ===========================
+0.8% inside the partition and 1.2% in the top's grid. The partition's
+sign-off run of its final layout measured 0.74% on VDD and 0.74% on VSS.
+The top's run on its final layout had not ended when these notes were
+written; on the layout before the reset chain of ``15c56cd``, whose grid
+and floorplan the final layout keeps, it measured 0.83% on VDD
+(``runs/2026-12-23-mended-tops.rst``), which leaves 0.43% for your grid
+on the sum of the two.
 
 The partition's run fed ideal supplies over its M6 pins, and the top's run
 fed them over every one of its 71 M7 straps on each net, with each partition
-drawing the 93.0 mW of its own run. So the figures count from the top's M7
+drawing the 93.1 mW of its own run. So the figures count from the top's M7
 straps down, and your grid must hold the drop from your supply to those
 straps within the last column, with the engine drawing the power that the
-top's sign-off ``power`` gives (record of the fifth sign-off pass).
+top's sign-off ``power`` gives. The power and IR figures rest on the SRAMs'
+typical models and are estimates.
 
 Clocks
 ------
@@ -169,9 +172,9 @@ clock with a 40 ps transition at the pin (a falling clock arrives 5 to
 ========== ======= ================ ================ ================
 view       clock   SS min to max    TT min to max    FF min to max
 ========== ======= ================ ================ ================
-wse_top    clk     446.5 to 548.5   339.8 to 416.0   279.7 to 340.4
-wse_top    pclk    186.1 to 197.1   145.4 to 154.3   121.6 to 129.5
-wse_part   clk     259.0 to 334.1   197.9 to 250.6   162.6 to 203.4
+wse_top    clk     396.7 to 520.8   302.2 to 392.6   248.1 to 324.8
+wse_top    pclk    183.9 to 197.7   144.9 to 154.9   122.0 to 130.2
+wse_part   clk     214.0 to 307.8   162.7 to 237.5   133.1 to 197.5
 ========== ======= ================ ================ ================
 
 Revision B's views give the same figures to 0.1 ps.
@@ -187,11 +190,11 @@ the top's read-back through the views give:
 ============================================= ================ ================
 arrival after the clock pin (ps)              SS               FF
 ============================================= ================ ================
-``clk``, mean at the top's registers          553.8            333.8
-``clk``, mean at each partition's registers   539.5 to 548.8   326.1 to 335.1
-gap between the levels' means (budget 40)     14.3             7.7
-``clk`` at the partitions' clock pins         186.4 to 222.6   115.1 to 139.8
-``pclk``, mean at its registers               219.7            139.0
+``clk``, mean at the top's registers          507.7            299.5
+``clk``, mean at each partition's registers   497.9 to 507.1   304.8 to 313.5
+gap between the levels' means (budget 40)     9.8              14.0
+``clk`` at the partitions' clock pins         181.6 to 217.4   114.3 to 138.9
+``pclk``, mean at its registers               220.5            139.8
 ============================================= ================ ================
 
 Port budgets
@@ -258,28 +261,30 @@ What the timing views leave out
 
 The views were compared with a flat timing of the same final layouts, with
 the partitions' netlists and parasitics in place. On the paths into and out
-of the partitions, the views are within 5.1 ps of the flat timing, and at
-most 5.1 ps more optimistic (setup at FF into the partitions). The figures
-are worst slack in ps, revision A's (revision B's are within 1.3 ps of
-them, record of the hand-off):
+of the partitions, the views are within 5.3 ps of the flat timing, and at
+most 5.3 ps more optimistic (setup at FF into the partitions). None of
+these paths starts or ends at an SRAM. The figures are worst slack in ps,
+revision A's; revision B's flat timing had not ended when these notes were
+written:
 
 =========== ====== ===================== ========== ========== ==========
 check       corner paths                 flat       views      difference
 =========== ====== ===================== ========== ========== ==========
-setup       SS     top to partition      101.9      99.4       -2.5
-setup       SS     partition to top      161.9      159.1      -2.8
-hold        SS     top to partition      135.1      134.5      -0.6
-hold        SS     partition to top      22.1       22.2       +0.1
-setup       FF     top to partition      516.3      521.4      +5.1
-setup       FF     partition to top      530.4      528.8      -1.6
-hold        FF     top to partition      52.7       52.8       +0.1
-hold        FF     partition to top      5.6        5.3        -0.3
+setup       SS     top to partition      94.7       91.6       -3.1
+setup       SS     partition to top      170.8      169.2      -1.6
+hold        SS     top to partition      152.3      151.7      -0.6
+hold        SS     partition to top      22.7       22.1       -0.6
+setup       FF     top to partition      542.2      547.5      +5.3
+setup       FF     partition to top      534.3      534.2      -0.1
+hold        FF     top to partition      44.1       43.8       -0.3
+hold        FF     partition to top      17.1       16.8       -0.3
 =========== ====== ===================== ========== ========== ==========
 
 The views do not contain the paths inside the partitions. The engine's
-worst setup path at SS inside a partition has 41.3 ps of slack in the flat
-timing (``u_part0``), while the top's own worst path, into the return
-buffer's SRAM ``u_rtn_ram1``, has 3.5 ps in both. Take the partitions'
+worst setup path at SS inside a partition has 39.4 ps of slack in the flat
+timing (``u_part2``, between registers), while the top's own worst path,
+into the return buffer's SRAM ``u_rtn_ram1``, has 53.9 ps in both (an
+estimate). Take the partitions'
 internal slack from the flat timing or the partition's own sign-off.
 
 Choosing a revision

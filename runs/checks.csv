@@ -111,3 +111,18 @@ date,check,level,stage,result,figure,record
 2026-12-23,bench W lead bad input,wse_top with AW 16 cycles late,rtl,FAIL as required,every run fails on W ahead of its address (the old check passed 7 of 16 items),2026-12-23-mended-tops.rst
 2026-12-23,flat,wse_top with wse_part,6_final,PASS,setup ss +39.4 ps; hold ss +15.8 ps; hold ff +5.1 ps; 0 nets without parasitics (THREADS=2 after the tops' runs),2026-12-23-mended-tops.rst
 2026-12-23,power,engine,6_final,PASS,idle 5.2 to 5.3% per partition; 6.4% top; 5.4% engine,2026-12-23-mended-tops.rst
+2026-12-24,crossings reset,wse_top floorplan of 15c56cd,2_floorplan,PASS,reset/rst_n: 6 crossings with the two-flop port gate chain,2026-12-24-reset-chain-release.rst
+2026-12-24,reset,both levels,6_final,PASS,every control output known after both resets in three views,2026-12-24-reset-chain-release.rst
+2026-12-24,reset bad input,stuck synchronizer,rtl,FAIL as required,axi_arvalid unknown in 518 samples,2026-12-24-reset-chain-release.rst
+2026-12-24,scan,wse_part and wse_top,6_final,PASS,4 and 8 chains shift out after exactly their lengths,2026-12-24-reset-chain-release.rst
+2026-12-24,vt,wse_part and wse_top,6_final,PASS,0.0% SLVT of 90933 and 89860 cells,2026-12-24-reset-chain-release.rst
+2026-12-24,spares,wse_part and wse_top,6_final,PASS,260 and 340 spare flops ahead of every clock gate,2026-12-24-reset-chain-release.rst
+2026-12-24,floorplan,wse_part and wse_top,3_place,PASS,every item; spares 2.52% and 2.43% of cell area,2026-12-24-reset-chain-release.rst
+2026-12-24,xor-revb,wse_part and wse_top,6_final,PASS,0 differences on 16 layers below M1,2026-12-24-reset-chain-release.rst
+2026-12-24,derates,constraints of both levels,sdc,PASS,4 constraint files cover the kit's spread,2026-12-24-reset-chain-release.rst
+2026-12-24,memory slack,wse_part,6_final,PASS,+429.6 ps setup at SS and +9.1 ps hold at FF,2026-12-24-reset-chain-release.rst
+2026-12-24,memory slack,wse_top,6_final,PASS,+53.6 ps setup at SS and +11.8 ps hold at FF (flow's extraction),2026-12-24-reset-chain-release.rst
+2026-12-24,power,engine,6_final,FAIL,the engine's idle analysis ran past the check's 5400 s limit beside three sign-off runs,2026-12-24-reset-chain-release.rst
+2026-12-24,handoff read-back,both levels revisions A and B,6_final,PASS,14 sessions a revision,2026-12-24-handoff.rst
+2026-12-24,handoff read-back bad input,damaged partition views,6_final,FAIL as required,renamed port and slow FF view,2026-12-24-handoff.rst
+2026-12-24,handoff flat,revision A,6_final,PASS,setup ss +39.4 ps; hold ss +17.2 ps; setup ff +285.4 ps; hold ff +6.1 ps,2026-12-24-handoff.rst

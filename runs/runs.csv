@@ -70,3 +70,5 @@ date,level,stage,setup_wns_ps,setup_tns_ps,hold_wns_ps,overflow,drc,cell_area_um
 2026-12-23,wse_top,6_final,45.6,0.0,5.1,0,0,16942.2,2026-12-23-resets-starve-derates.rst
 2026-12-23,wse_part_revb,6_final,20.4,,9.1,0,0,,2026-12-23-resets-starve-derates.rst
 2026-12-23,wse_top_revb,6_final,28.5,,5.1,0,0,,2026-12-23-resets-starve-derates.rst
+2026-12-24,wse_top,6_final,53.6,0.0,6.1,0,0,16698.7,2026-12-24-reset-chain-release.rst
+2026-12-24,wse_top_revb,6_final,47.8,,6.0,0,0,,2026-12-24-reset-chain-release.rst
