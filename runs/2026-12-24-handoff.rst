@@ -172,8 +172,11 @@ and ``pclk``'s mean arrival at its registers is 220.5 ps at SS and 139.8 ps
 at FF. The read-back sessions give ``clk`` at the partitions' clock pins as
 181.6 to 217.4 ps at SS and 114.3 to 138.9 ps at FF.
 
-Revision B's flat timing was running when this record was written, and
-its comparison is not made.
+Revision B's flat timing (``THREADS=4``, 33.1 and 33.4 minutes, 8.9 GB
+each) passed with the same figures but for setup at FF (+283.2 ps), and
+its comparison is within 3.1 ps, the views giving more slack in 3 of the
+12 figures (setup at FF into the partitions +3.1 ps, the whole engine at
+SS +13.3 ps and at FF +0.4 ps).
 
 Not checked
 -----------

@@ -114,8 +114,7 @@ Revision B's partition, 6,645 s at ``-j 4``::
     PASS  record       19 of 19 items passed, 0 s
     SIGNOFF PASS wse_part_revb: 30 passed; not applicable: antenna, rebuilt, levels, faults
 
-Top, revision A, started 05:34 at ``-j 6``; the lines written when this
-record was made::
+Top, revision A, 05:34 to 09:29 at ``-j 6``::
 
     N/A   frozen       the configuration freezes nothing
     N/A   rebuilt      no [[rebuilt]] view is listed
@@ -146,9 +145,29 @@ record was made::
     PASS  gatesim      24 of 24 items passed, 7086 s
     PASS  ir           2 of 2 items passed, 7224 s
     PASS  mutants      2 of 2 items passed, 9683 s
+    PASS  drc          3 of 3 items passed, 14040 s
+    PASS  levels       1 of 1 items passed, 0 s
+    PASS  goals        2 of 2 items passed, 0 s
+    N/A   faults       no [[fault]] is listed for this run
+    FAIL  record       32 of 34 items passed, 0 s
+    SIGNOFF FAIL wse_top (not signed off): 29 passed; failed: record; not applicable: frozen, antenna, rebuilt, faults
+    SIGNOFF FAIL wse_top (not signed off): 29 passed; failed: record; not applicable: frozen, antenna, rebuilt, faults
 
-Top, revision B, started 07:07 at ``-j 7``; the lines written when this
-record was made::
+Every design item passed, the reset crossing among them; only ``record``
+failed, on two figures that the new layout moved::
+
+    fail excepted_endpoints: 1212, recorded as 1204 (within 0.02)
+    fail setup_slack_ns: 0.094363, recorded as 0.058733 (within 0.02)
+
+Figures: setup +94.4 ps at SS, hold +6.3 ps at FF, 431.5 mW, IR 0.83% on
+VDD and 0.80% on VSS, 68,917 synthesized cells, 1,265,356 um of wire, rate
+7,708, mutants 90% of ``all`` (27 of 30) and 90% of ``control`` (18 of 20),
+lines and branches 99.6% and 99.3%. ``signoff run signoff/wse_top.toml
+--record --only slack,constrained,exceptions`` was started at 09:30 to
+renew those figures in ``runs/signoff.csv``; a whole run at the release
+bars must then follow.
+
+Top, revision B, 07:07 to about 10:35 at ``-j 7``::
 
     PASS  lock         1 of 1 items passed, 0 s
     N/A   rebuilt      no [[rebuilt]] view is listed
@@ -179,6 +198,24 @@ record was made::
     PASS  gatesim      24 of 24 items passed, 5957 s
     PASS  rtl          7 of 7 items passed, 7009 s
     PASS  mutants      2 of 2 items passed, 7320 s
+    PASS  drc          3 of 3 items passed, 11918 s
+    PASS  levels       1 of 1 items passed, 0 s
+    PASS  goals        6 of 6 items passed, 0 s
+    N/A   faults       no [[fault]] is listed for this run
+    FAIL  record       34 of 35 items passed, 0 s
+    SIGNOFF FAIL wse_top_revb (not signed off): 29 passed; failed: electrical, record; not applicable: antenna, rebuilt, faults
+    SIGNOFF FAIL wse_top_revb (not signed off): 29 passed; failed: electrical, record; not applicable: antenna, rebuilt, faults
+
+Two items failed. ``electrical``::
+
+    fail slew/func/SS: 16 pins over; worst spare_52_1_ao22x1/A2 0.3334 ns (at most 0.32), spare_52_0_ao22x1/A2 0.3334 ns (at most 0.32)
+    fail slew/shift/SS: 16 pins over; worst spare_52_1_ao22x1/A2 0.3334 ns (at most 0.32), spare_52_0_ao22x1/A2 0.3334 ns (at most 0.32)
+
+The 16 pins are inputs of spare cells, which the spare-cell change on the
+new layout leaves on nets whose slew it does not repair; the cause was not
+traced further. ``record`` failed on ``excepted_endpoints`` (1,216 against
+1,208). Figures: setup +68.9 ps at SS, hold +6.4 ps at FF, 431.6 mW, IR
+0.83%, rate 7,721.
 
 Own checks on the final layouts
 -------------------------------
@@ -210,8 +247,9 @@ check                                       result figure
                                                    check's 5,400 s limit, at the lowest
                                                    priority beside three sign-off runs; no
                                                    figure
-``check-power-revb``                        not    still running when this was written
-                                            ended
+``check-power-revb``                        PASS   idle within 15% of load: partitions 5.2%
+                                                   to 5.3%, top 6.3%, engine 5.4% (workload
+                                                   at 7,840 points a kcycle on the netlists)
 ``check-ir``                                not    needs the tops' runs to end
                                             run
 ``check-flat``                              not    not run; the hand-off's flat timing of
@@ -225,12 +263,14 @@ The hand-off of both revisions is in its own record (hand-off of
 2026-12-24): every view written, read back in 14 sessions a revision, and
 the damaged views failing; revision A's flat comparison is within 5.3 ps.
 
-Not done when this record was written
--------------------------------------
+Not done
+--------
 
-- Both tops' release runs had not ended, so neither top is recorded as
-  SIGNOFF PASS here, and ``runs/signoff.csv`` is unchanged.
-- The own idle power check of both revisions, the IR sum and the flat
-  check on the final layouts; revision B's flat hand-off timing and its
-  comparison.
+- Neither top gave SIGNOFF PASS: revision A fails ``record`` alone,
+  revision B ``electrical`` (slew at 16 spare-cell inputs) and ``record``.
+  ``runs/signoff.csv`` is unchanged unless the renewal run above ended.
+- The own idle power check of revision A (time-out), the IR sum and the
+  flat check on the final layouts. Revision B's idle power passes.
+- Revision B's flat hand-off timing passed and its comparison was made
+  (hand-off record).
 - No continuous-integration run of these commits on this machine.

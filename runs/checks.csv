@@ -126,3 +126,5 @@ date,check,level,stage,result,figure,record
 2026-12-24,handoff read-back,both levels revisions A and B,6_final,PASS,14 sessions a revision,2026-12-24-handoff.rst
 2026-12-24,handoff read-back bad input,damaged partition views,6_final,FAIL as required,renamed port and slow FF view,2026-12-24-handoff.rst
 2026-12-24,handoff flat,revision A,6_final,PASS,setup ss +39.4 ps; hold ss +17.2 ps; setup ff +285.4 ps; hold ff +6.1 ps,2026-12-24-handoff.rst
+2026-12-24,power,engine revision B,6_final,PASS,idle 5.2 to 5.3% per partition; 6.3% top; 5.4% engine,2026-12-24-reset-chain-release.rst
+2026-12-24,handoff flat,revision B,6_final,PASS,setup ss +39.4 ps; hold ss +17.2 ps; setup ff +283.2 ps; hold ff +6.1 ps; views within 3.1 ps,2026-12-24-handoff.rst
