@@ -250,8 +250,8 @@ check                                       result figure
 ``check-power-revb``                        PASS   idle within 15% of load: partitions 5.2%
                                                    to 5.3%, top 6.3%, engine 5.4% (workload
                                                    at 7,840 points a kcycle on the netlists)
-``check-ir``                                not    needs the tops' runs to end
-                                            run
+``check-ir``                                PASS   0.74% + 0.83% = 1.57% on each rail,
+                                                   limit 2%, from the sign-off runs
 ``check-flat``                              not    not run; the hand-off's flat timing of
                                             run    revision A (the same script with FF
                                                    setup added) passed: setup +39.4 ps at
@@ -269,8 +269,9 @@ Not done
 - Neither top gave SIGNOFF PASS: revision A fails ``record`` alone,
   revision B ``electrical`` (slew at 16 spare-cell inputs) and ``record``.
   ``runs/signoff.csv`` is unchanged unless the renewal run above ended.
-- The own idle power check of revision A (time-out), the IR sum and the
-  flat check on the final layouts. Revision B's idle power passes.
+- The own idle power check of revision A (time-out) and the flat check
+  (``check-flat``) on the final layouts. Revision B's idle power and the
+  IR sum pass.
 - Revision B's flat hand-off timing passed and its comparison was made
   (hand-off record).
 - No continuous-integration run of these commits on this machine.

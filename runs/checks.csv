@@ -128,3 +128,4 @@ date,check,level,stage,result,figure,record
 2026-12-24,handoff flat,revision A,6_final,PASS,setup ss +39.4 ps; hold ss +17.2 ps; setup ff +285.4 ps; hold ff +6.1 ps,2026-12-24-handoff.rst
 2026-12-24,power,engine revision B,6_final,PASS,idle 5.2 to 5.3% per partition; 6.3% top; 5.4% engine,2026-12-24-reset-chain-release.rst
 2026-12-24,handoff flat,revision B,6_final,PASS,setup ss +39.4 ps; hold ss +17.2 ps; setup ff +283.2 ps; hold ff +6.1 ps; views within 3.1 ps,2026-12-24-handoff.rst
+2026-12-24,ir,both levels,6_final,PASS,1.57% per rail as an upper bound (0.74% + 0.83%),2026-12-24-reset-chain-release.rst
