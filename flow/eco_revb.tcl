@@ -413,7 +413,18 @@ report_checks -path_delay max -group_path_count 20 -sort_by_slack -fields {slew 
     > $reports/6_final_setup.txt
 report_checks -path_delay min -group_path_count 20 -sort_by_slack -fields {slew cap input_pins fanout} -digits 1 \
     > $reports/6_final_hold.txt
+
+# Report slew, capacitance and fanout with the mode ports free, as the final stage does
+# Each spare is an x1 or x2 cell that drives a net of the change, so the change must keep within the limits
+# itself; a miss fails the change, and its database is removed so that the next make runs it again.
+foreach port $::env(MODE_PORTS) {
+    unset_case_analysis [get_ports $port]
+}
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/6_final_electrical.txt
+report_check_types -max_slew -scene ss -digits 1 > $reports/6_final_slew.txt
+set file [open $reports/6_final_electrical.txt]
+set electrical_misses [regexp -all -line {VIOLATED} [read $file]]
+close $file
 
 # Report the spares
 set file [open $reports/eco_revb_spares.txt w]
@@ -444,5 +455,10 @@ puts $file "route_drc $drc_count"
 puts $file "antennas $antennas"
 puts $file [format "setup_wns_ps %.1f" [sta::worst_slack -max]]
 puts $file [format "hold_wns_ps %.1f" [sta::worst_slack -min]]
+puts $file "electrical_misses $electrical_misses"
 close $file
+if {$electrical_misses > 0} {
+    file delete $::env(RESULTS_DIR)/6_final.odb
+    error "eco: $electrical_misses slew, capacitance or fanout misses (see $reports/6_final_electrical.txt)"
+}
 puts "eco: wrote $::env(RESULTS_DIR)/6_final.odb"

@@ -9,9 +9,48 @@ eco_gate nand2x1 need_low [list A reg:$need\[0\]/QN B reg:$need\[1\]/QN Y new:ne
 eco_gate nand2x1 need_middle [list A reg:$need\[2\]/QN B reg:$need\[3\]/QN Y new:need_middle]
 eco_gate nor2x1 need_low_zero [list A new:need_low B new:need_middle Y new:need_low_zero]
 eco_gate nand2x1 need_nonzero [list A new:need_low_zero B reg:$need\[4\]/QN Y new:need_nonzero]
+
+# The masking gates sit on the mask registers' D paths, which are among the packer's longest, so each gate
+# takes the nearest free AO22 to its register and to the driver of its D, and the registers take theirs in
+# order of setup slack on revision A's extraction, the least first. The x1 NAND cannot drive all sixteen
+# gates within the slew limit, so two buffers carry its output, each to the eight registers nearest along
+# the registers' longer spread.
+read_spef [file rootname $::env(ECO_START)].spef
+set mask_places {}
 for {set bit 0} {$bit < 16} {incr bit} {
+    set inst [eco_find_inst reg u_pack.round_mask\[$bit\]]
+    set pin [get_pins -quiet [list "[$inst getName]/D"]]
+    if {[llength $pin] != 1} {
+        error "eco: the timer finds no D pin of [$inst getName]"
+    }
+    lappend mask_places [list $bit {*}[inst_center $inst] [get_property $pin slack_max]]
+}
+set spread {}
+foreach axis {1 2} {
+    set values [lsort -integer [lmap place $mask_places {lindex $place $axis}]]
+    lappend spread [expr {[lindex $values end] - [lindex $values 0]}]
+}
+set axis [expr {[lindex $spread 0] >= [lindex $spread 1] ? 1 : 2}]
+set mask_order [lmap place [lsort -integer -index $axis $mask_places] {lindex $place 0}]
+foreach half {0 1} {
+    set bits [lrange $mask_order [expr {8 * $half}] [expr {8 * $half + 7}]]
+    foreach bit $bits {
+        dict set mask_half $bit $half
+    }
+    eco_gate bufx2 need_carry_$half [list A new:need_nonzero Y new:need_nonzero_$half] \
+        [lmap bit $bits {string cat "reg:u_pack.round_mask\[$bit\]/D"}]
+}
+foreach place [lsort -real -index 3 $mask_places] {
+    lassign $place bit x y slack
     set mask u_pack.round_mask\[$bit\]
-    eco_gate ao22x1 mask_$bit [list A1 reg:$mask/D A2 new:need_nonzero Y new:mask_$bit]
+    set driver [[[eco_find_iterm reg:$mask/D] getNet] getFirstOutput]
+    set near [list reg:$mask/D]
+    if {$driver ne "NULL"} {
+        lappend near "cell:[[$driver getInst] getName]/[[$driver getMTerm] getName]"
+    }
+    puts "eco: mask_$bit has $slack ps of setup slack"
+    eco_gate ao22x1 mask_$bit [list A1 reg:$mask/D A2 new:need_nonzero_[dict get $mask_half $bit] Y new:mask_$bit] \
+        $near
     eco_move reg:$mask/D new:mask_$bit
 }
 
