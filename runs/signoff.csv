@@ -55,15 +55,15 @@ wse_top,bench_write_beats,2056
 wse_top,cell_area_um2,16942.2
 wse_top,core_area_um2,204559
 wse_top,die_area_um2,206523
-wse_top,excepted_endpoints,1204
+wse_top,excepted_endpoints,1212
 wse_top,exceptions,20
-wse_top,hold_slack_ns,0.005595
+wse_top,hold_slack_ns,0.00633
 wse_top,max_delays_ns,11
 wse_top,period_ns,1
 wse_top,power_mw,432.177
-wse_top,setup_slack_ns,0.058733
+wse_top,setup_slack_ns,0.094363
 wse_top,synth_cells,69080
-wse_top,timed_endpoints,116117
+wse_top,timed_endpoints,116165
 wse_top,wire_length_um,1.28085e+06
 wse_top_revb,bench_abort_pclk_cycles,10
 wse_top_revb,bench_cycles,11112
