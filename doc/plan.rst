@@ -925,3 +925,10 @@ the old driver keeps that load and the merged bit drives the port alone.
 ``eco/revb_netlist.py`` writes the changes into revision A's synthesized
 netlists, and ``make revb-eco-wse_part`` and ``make revb-eco-wse_top``
 prove the results against revision B's RTL.
+
+In the layout, spare buffers carry the long nets of the top's changes,
+since the spares are x1 and x2 cells: two carry the floor's nonzero need to
+eight masking gates each, and four carry the flag's joined partition
+outputs and its read bit. The top's floor therefore takes 22 spares and the
+flag 26. The change fails if any net misses the slew, capacitance or
+fanout limits.
