@@ -88,13 +88,13 @@ wse_top_revb,bench_write_beats,2054
 wse_top_revb,cell_area_um2,16942.2
 wse_top_revb,core_area_um2,204559
 wse_top_revb,die_area_um2,206523
-wse_top_revb,excepted_endpoints,1208
+wse_top_revb,excepted_endpoints,1216
 wse_top_revb,exceptions,20
-wse_top_revb,hold_slack_ns,0.005602
+wse_top_revb,hold_slack_ns,0.006316
 wse_top_revb,max_delays_ns,11
 wse_top_revb,period_ns,1
 wse_top_revb,power_mw,432.204
-wse_top_revb,setup_slack_ns,0.058659
+wse_top_revb,setup_slack_ns,0.090484
 wse_top_revb,synth_cells,69069
-wse_top_revb,timed_endpoints,116123
+wse_top_revb,timed_endpoints,116171
 wse_top_revb,wire_length_um,1.28264e+06
