@@ -129,3 +129,22 @@ date,check,level,stage,result,figure,record
 2026-12-24,power,engine revision B,6_final,PASS,idle 5.2 to 5.3% per partition; 6.3% top; 5.4% engine,2026-12-24-reset-chain-release.rst
 2026-12-24,handoff flat,revision B,6_final,PASS,setup ss +39.4 ps; hold ss +17.2 ps; setup ff +283.2 ps; hold ff +6.1 ps; views within 3.1 ps,2026-12-24-handoff.rst
 2026-12-24,ir,both levels,6_final,PASS,1.57% per rail as an upper bound (0.74% + 0.83%),2026-12-24-reset-chain-release.rst
+2026-12-24,revision B change electrical,wse_top revision B,6_final,PASS,0 slew capacitance or fanout misses; worst slew 300.4 ps,2026-12-24-revb-slew-release.rst
+2026-12-24,revision B change electrical bad input,former change on the final layout,6_final,FAIL as required,16 slew misses at 329.1 ps on the masking gates' A2 pins,2026-12-24-revb-slew-release.rst
+2026-12-24,reset,both levels,6_final,PASS,every control output known after both resets,2026-12-24-revb-slew-release.rst
+2026-12-24,scan,wse_part and wse_top,6_final,PASS,4 and 8 chains shift out after exactly their lengths,2026-12-24-revb-slew-release.rst
+2026-12-24,vt,wse_part and wse_top,6_final,PASS,0.0% SLVT of 90933 and 89860 cells,2026-12-24-revb-slew-release.rst
+2026-12-24,spares,wse_part and wse_top,6_final,PASS,260 and 340 spare flops ahead of every clock gate,2026-12-24-revb-slew-release.rst
+2026-12-24,floorplan,wse_part and wse_top,3_place,PASS,every item; spares 2.52% and 2.43% of cell area,2026-12-24-revb-slew-release.rst
+2026-12-24,xor-revb,wse_part and wse_top,6_final,PASS,0 differences on 16 layers below M1,2026-12-24-revb-slew-release.rst
+2026-12-24,xor-revb bad input,wse_top spare moved by one site,6_final,FAIL as required,52 differences,2026-12-24-revb-slew-release.rst
+2026-12-24,derates,constraints of both levels,sdc,PASS,4 constraint files cover the kit's spread,2026-12-24-revb-slew-release.rst
+2026-12-24,memory slack,wse_part,6_final,PASS,+429.6 ps setup at SS and +9.1 ps hold at FF,2026-12-24-revb-slew-release.rst
+2026-12-24,memory slack,wse_top,6_final,PASS,+53.6 ps setup at SS and +11.8 ps hold at FF (flow's extraction),2026-12-24-revb-slew-release.rst
+2026-12-24,power,engine,6_final,PASS,idle 5.2 to 5.3% per partition; 6.3% top; 5.4% engine,2026-12-24-revb-slew-release.rst
+2026-12-24,flat,engine revision A,6_final,PASS,setup ss +39.4 ps; hold ss +17.2 ps; hold ff +6.1 ps,2026-12-24-revb-slew-release.rst
+2026-12-24,ir,both levels,6_final,PASS,1.57% per rail as an upper bound (0.74% + 0.83%),2026-12-24-revb-slew-release.rst
+2026-12-24,handoff read-back,both levels revision B,6_final,PASS,14 sessions,2026-12-24-revb-slew-release.rst
+2026-12-24,handoff read-back bad input,damaged partition views revision B,6_final,FAIL as required,renamed port and slow FF view,2026-12-24-revb-slew-release.rst
+2026-12-24,handoff flat,revision B,6_final,PASS,setup ss +39.4 ps; hold ss +17.2 ps; setup ff +285.3 ps; hold ff +6.3 ps; views within 5.2 ps,2026-12-24-revb-slew-release.rst
+2026-12-24,power,engine revision B,6_final,PASS,idle 5.2 to 5.3% per partition; 6.3% top; 5.4% engine,2026-12-24-revb-slew-release.rst

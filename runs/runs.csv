@@ -72,3 +72,7 @@ date,level,stage,setup_wns_ps,setup_tns_ps,hold_wns_ps,overflow,drc,cell_area_um
 2026-12-23,wse_top_revb,6_final,28.5,,5.1,0,0,,2026-12-23-resets-starve-derates.rst
 2026-12-24,wse_top,6_final,53.6,0.0,6.1,0,0,16698.7,2026-12-24-reset-chain-release.rst
 2026-12-24,wse_top_revb,6_final,47.8,,6.0,0,0,,2026-12-24-reset-chain-release.rst
+2026-12-24,wse_part,6_final,26.7,0.0,6.2,0,0,14240.3,2026-12-24-revb-slew-release.rst
+2026-12-24,wse_top,6_final,53.6,0.0,6.1,0,0,16698.7,2026-12-24-revb-slew-release.rst
+2026-12-24,wse_part_revb,6_final,20.4,,9.1,0,0,,2026-12-24-revb-slew-release.rst
+2026-12-24,wse_top_revb,6_final,47.8,,6.3,0,0,,2026-12-24-revb-slew-release.rst
