@@ -7,12 +7,15 @@ logic, three SRAMs and four placed copies of the hardened partition
 protocols are in *Exuma-WSE interface*, and the data format in *Exuma-WSE
 specification*.
 
-Figures here come from two runs on the final layouts of commit
-``15c56cd``. Those of the views, the read-back and the timing comparison are
-from the hand-off run of both revisions (``runs/2026-12-24-handoff.rst``),
-and the IR and power figures are from the sign-off runs of the partitions
-and the top (``runs/2026-12-24-reset-chain-release.rst``). Where the two
-revisions differ, the figure is revision A's. A figure on a path that
+Figures here come from runs on the final layouts: revision A's of commit
+``15c56cd`` and revision B's from the spare-cell change of commit
+``13123bf`` on them. Those of the views, the read-back and the timing
+comparison are from the hand-off runs (revision A's in
+``runs/2026-12-24-handoff.rst``, revision B's in
+``runs/2026-12-24-revb-slew-release.rst``), and the IR and power figures
+are from the sign-off runs of the partitions and the tops
+(``runs/2026-12-24-revb-slew-release.rst``). Where the two revisions
+differ, the figure is revision A's. A figure on a path that
 starts or ends at an SRAM rests on the SRAM's typical timing view scaled by
 the derates of *Exuma-WSE specification*, "Memory corners", and is an
 estimate; such figures are marked so.
@@ -261,8 +264,8 @@ the partitions' netlists and parasitics in place. On the paths into and out
 of the partitions, the views are within 5.3 ps of the flat timing, and at
 most 5.3 ps more optimistic (setup at FF into the partitions). None of
 these paths starts or ends at an SRAM. The figures are worst slack in ps,
-revision A's (revision B's are within 3.1 ps of the flat timing, record of
-the hand-off):
+revision A's (revision B's are within 5.2 ps of the flat timing, with the
+same sign in each row):
 
 =========== ====== ===================== ========== ========== ==========
 check       corner paths                 flat       views      difference
@@ -304,4 +307,6 @@ describes. ``make handoff REVISION=b`` writes revision B's views from the
 final database, SPEF and GDS in ``build/wse_part_revb`` and
 ``build/wse_top_revb`` (``PART_FINAL`` and ``TOP_FINAL`` name other
 folders), and ``make handoff-check REVISION=b`` reads them back. Both
-revisions' views have been written and read back (record of the hand-off).
+revisions' views have been written from their final layouts and read back
+(revision A's in the record of the hand-off, revision B's in the record of
+revision B's slew and the release runs).
