@@ -301,8 +301,12 @@ Resets
   ABORTED and IRQ.DONE. Otherwise no register or STATUS bit changes, apart
   from revision B's STARVED, which ``rst_n`` clears. A start accepted while
   ``rst_n`` is low is dropped and reported as an abort in the same way.
-  A start accepted in the first ``pclk`` cycle after the abort is received
-  runs normally.
+  Near the rise the outcome is free: a start accepted in the last two
+  ``clk`` cycles before ``rst_n`` rises may run normally, and one accepted
+  in the first ``clk`` cycle after it rises, or in the first two or three
+  where the port edges below come one or two later, may be dropped and
+  reported as an abort in the same way. A start accepted in the first
+  ``pclk`` cycle after the abort is received runs normally.
 
 ``presetn`` alone
   The APB registers return to their reset values, with BUSY held at 1 and
@@ -338,7 +342,12 @@ behind it has left reset:
   would have had afterwards.
 - ``axi_arvalid``, ``axi_awvalid``, ``axi_wvalid``, ``axi_rready`` and
   ``axi_bready`` are low at the first three rising ``clk`` edges after
-  ``rst_n`` rises, and ``axi_bready`` is sampled high from the fourth. The
+  ``rst_n`` rises, and ``axi_bready`` is sampled high from the fourth,
+  after a long pulse, one that two or more rising ``clk`` edges see. The
   ``clk`` side's reset lasts at least three cycles, so after a pulse that
   only one rising ``clk`` edge sees, these edges come one later, and after
-  a pulse that no rising ``clk`` edge sees, two later.
+  a pulse that no rising ``clk`` edge sees, two later. A pulse that begins
+  before the last rising ``clk`` edge at which the ``clk`` side is still in
+  reset from an earlier one extends that reset: the edges are then those of
+  a long pulse counted from the later rise, or those of the earlier pulse
+  where these come later.
