@@ -174,7 +174,10 @@ equivalence: $(OUT)/3_place.odb
 	SYNTH_DIR=$(OUT) $(RUN_EQUIVALENCE) $(OUT)/3_place.v $(OUT)/equivalence
 
 # Layout picture
-$(OUT)/3_place.png: $(OUT)/3_place.odb
+$(OUT)/.picture.sum: $(OUT)/3_place.odb FORCE
+	$(call content_sum,$(OUT)/3_place.odb flow/picture.tcl,)
+
+$(OUT)/3_place.png: $(OUT)/.picture.sum
 	QT_QPA_PLATFORM=offscreen PICTURE_STAGE=3_place openroad -exit -no_splash -no_init flow/picture.tcl > $(LOGS)/picture.log 2>&1
 
 picture: $(OUT)/3_place.png

@@ -117,7 +117,10 @@ $(OUT)/6_final.odb: $(OUT)/.final.sum
 final: $(OUT)/6_final.odb
 
 # GDS
-$(OUT)/6_final.gds: $(OUT)/6_final.odb flow/gds.py $(filter $(BUILD)/%,$(CELL_GDS))
+$(OUT)/.gds.sum: $(OUT)/6_final.odb $(filter $(BUILD)/%,$(CELL_GDS)) FORCE
+	$(call content_sum,$(OUT)/6_final.def flow/gds.py $(filter $(BUILD)/%,$(CELL_GDS)),$(EMPTY_CELLS))
+
+$(OUT)/6_final.gds: $(OUT)/.gds.sum
 	@echo "GDS of $(LEVEL)"
 	$(PYTHON_EXE) flow/gds.py > $(LOGS)/6_gds.log 2>&1
 	@tail -n 1 $(LOGS)/6_gds.log
@@ -151,7 +154,10 @@ endif
 
 # Picture of the routed layout for the documents
 ROUTE_PICTURE_WIDTH = 800
-$(OUT)/6_final.png: $(OUT)/6_final.odb
+$(OUT)/.final_picture.sum: $(OUT)/6_final.odb FORCE
+	$(call content_sum,$(OUT)/6_final.odb flow/picture.tcl,$(ROUTE_PICTURE_WIDTH))
+
+$(OUT)/6_final.png: $(OUT)/.final_picture.sum
 	QT_QPA_PLATFORM=offscreen PICTURE_STAGE=6_final PICTURE_WIDTH=$(ROUTE_PICTURE_WIDTH) \
 	  openroad -exit -no_splash -no_init flow/picture.tcl > $(LOGS)/picture_final.log 2>&1
 

@@ -54,8 +54,11 @@ def main():
         if cell.cell_index() != top.cell_index():
             layout.delete_cell_rec(cell.cell_index())
 
-    # Write
-    layout.write(output)
+    # Write without time stamps
+    # The same inputs then give the same file byte for byte, so a rebuild leaves a signed-off GDS as it was.
+    save_options = db.SaveLayoutOptions()
+    save_options.gds2_write_timestamps = False
+    layout.write(output, save_options)
     print(f"gds: wrote {output} with {layout.cells()} cells", flush=True)
 
 

@@ -48,7 +48,10 @@ $(REVB_OUT)/6_final.odb: $(REVB_OUT)/.eco.sum
 revb-eco: $(REVB_OUT)/6_final.odb
 
 # GDS, with the partition's revision-B layout at the top
-$(REVB_OUT)/6_final.gds: $(REVB_OUT)/6_final.odb flow/gds.py $(call revb_views,$(filter $(BUILD)/%,$(CELL_GDS)))
+$(REVB_OUT)/.gds.sum: $(REVB_OUT)/6_final.odb $(call revb_views,$(filter $(BUILD)/%,$(CELL_GDS))) FORCE
+	$(call content_sum,$(REVB_OUT)/6_final.def flow/gds.py $(call revb_views,$(filter $(BUILD)/%,$(CELL_GDS))),$(EMPTY_CELLS))
+
+$(REVB_OUT)/6_final.gds: $(REVB_OUT)/.gds.sum
 	@echo "GDS of $(LEVEL) revision B"
 	RESULTS_DIR=$(REVB_OUT) LEF_FILES="$(call revb_views,$(LEF_FILES))" CELL_GDS="$(call revb_views,$(CELL_GDS))" \
 	  $(PYTHON_EXE) flow/gds.py > $(REVB_LOGS)/6_gds.log 2>&1
@@ -58,7 +61,11 @@ revb-gds: $(REVB_OUT)/6_final.gds
 
 # Partition views, each corner in a session of its own, as for revision A
 REVB_VIEWS = $(REVB_OUT)/views
-$(REVB_VIEWS)/$(DESIGN)_final.stamp: $(REVB_OUT)/6_final.odb $(FUNC_SDC) flow/partition_views.tcl
+$(REVB_OUT)/.final_views.sum: $(REVB_OUT)/6_final.odb FORCE
+	$(call content_sum,$(REVB_OUT)/6_final.odb $(REVB_OUT)/6_final.spef $(FUNC_SDC) \
+	  flow/partition_views.tcl,$(VIEW_CORNERS) $(VIEW_SDC_DROPS))
+
+$(REVB_VIEWS)/$(DESIGN)_final.stamp: $(REVB_OUT)/.final_views.sum
 	@echo "final views of $(LEVEL) revision B"
 	@mkdir -p $(REVB_VIEWS)
 	grep -v $(foreach command,$(VIEW_SDC_DROPS),-e '$(command)') $(FUNC_SDC) > $(REVB_VIEWS)/$(DESIGN)_views.sdc
