@@ -148,3 +148,8 @@ date,check,level,stage,result,figure,record
 2026-12-24,handoff read-back bad input,damaged partition views revision B,6_final,FAIL as required,renamed port and slow FF view,2026-12-24-revb-slew-release.rst
 2026-12-24,handoff flat,revision B,6_final,PASS,setup ss +39.4 ps; hold ss +17.2 ps; setup ff +285.3 ps; hold ff +6.3 ps; views within 5.2 ps,2026-12-24-revb-slew-release.rst
 2026-12-24,power,engine revision B,6_final,PASS,idle 5.2 to 5.3% per partition; 6.3% top; 5.4% engine,2026-12-24-revb-slew-release.rst
+2026-12-24,xor-revb,wse_part and wse_top,6_final,PASS,0 differences on 16 layers below M1 (GDS without time stamps),2026-12-24-gds-by-content.rst
+2026-12-24,xor-revb bad input,wse_top spare moved by one site,6_final,FAIL as required,52 differences,2026-12-24-gds-by-content.rst
+2026-12-24,handoff read-back,both levels revision A,6_final,PASS,14 sessions,2026-12-24-gds-by-content.rst
+2026-12-24,handoff read-back,both levels revision B,6_final,PASS,14 sessions,2026-12-24-gds-by-content.rst
+2026-12-24,handoff read-back bad input,damaged partition views revision B,6_final,FAIL as required,renamed port and slow FF view,2026-12-24-gds-by-content.rst
